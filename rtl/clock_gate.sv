@@ -1,0 +1,16 @@
+// Clock gate with scan enable: sg13g2_slgcp_1
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule

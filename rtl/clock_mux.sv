@@ -1,0 +1,16 @@
+// Test clock select at a clock root
+module clock_mux (
+  input  logic func_clk,
+  input  logic scan_clk,
+  input  logic test_mode,
+  output logic clk
+);
+
+  sg13g2_mux2_2 cell (
+    .A0 (func_clk),
+    .A1 (scan_clk),
+    .S  (test_mode),
+    .X  (clk)
+  );
+
+endmodule
