@@ -1,0 +1,453 @@
+Interface specification
+=======================
+
+Aizawl-DSYNC takes tributary bytes from the demapper on ``clk_line`` and
+delivers each tributary as a smooth bit stream to the line-interface block on
+``clk_core``. This page gives everything that is seen at the ports: the
+signals, the configuration packets, the beats on the output bus, the resets
+and what happens where two requests meet on one resource. A testbench is
+written from this page and the arithmetic in the specification, section Loop
+filter.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk_line``
+     - in
+     - 1
+     -
+     - demapper byte clock, 19.44 MHz
+   * - ``rst_line_n``
+     - in
+     - 1
+     - async
+     - line-domain reset, active low
+   * - ``dmp_valid``
+     - in
+     - 1
+     - ``clk_line``
+     - a byte is present on ``dmp_data``
+   * - ``dmp_data``
+     - in
+     - 8
+     - ``clk_line``
+     - tributary byte or configuration byte
+   * - ``dmp_tag``
+     - in
+     - 7
+     - ``clk_line``
+     - tributary number, or byte index of a configuration packet
+   * - ``dmp_pjust``
+     - in
+     - 1
+     - ``clk_line``
+     - positive justification: one byte of the tributary was left out
+   * - ``dmp_njust``
+     - in
+     - 1
+     - ``clk_line``
+     - negative justification: the byte on ``dmp_data`` is an extra byte
+   * - ``dmp_cfg``
+     - in
+     - 1
+     - ``clk_line``
+     - the byte belongs to a configuration packet
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 115 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core-domain reset, active low
+   * - ``liu_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - a beat is present
+   * - ``liu_status``
+     - out
+     - 1
+     - ``clk_core``
+     - the beat is a status beat
+   * - ``liu_slot``
+     - out
+     - 7
+     - ``clk_core``
+     - tributary number of a data beat, or status payload
+   * - ``liu_count``
+     - out
+     - 2
+     - ``clk_core``
+     - number of valid bits of a data beat (1 to 3), or high bits of the status index
+   * - ``liu_bits``
+     - out
+     - 3
+     - ``clk_core``
+     - the bits of a data beat, oldest in bit 0, or low bits of the status index
+   * - ``clk_scan``
+     - in
+     - 1
+     -
+     - scan clock, 25 MHz, replaces both clocks when ``test_mode`` is 1
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in functional operation
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk_scan``
+     - scan shift enable, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 8
+     - ``clk_scan``
+     - scan chain inputs, chain 0 in the line domain
+   * - ``scan_out``
+     - out
+     - 8
+     - ``clk_scan``
+     - scan chain outputs
+
+The output bus is 14 bits wide: ``liu_valid`` and 13 bits of beat
+(1 + 7 + 2 + 3).
+
+Tributaries and slots
+---------------------
+
+The block serves up to 128 tributaries, one per calendar slot. A slot has one
+of four types.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - code
+     - tag range
+     - line rate
+     - store
+   * - idle
+     - 0
+     -
+     -
+     -
+   * - T1
+     - 1
+     - 0 to 83
+     - 1.544 Mbit/s
+     - 32 bytes (256 bits)
+   * - E1
+     - 2
+     - 0 to 62
+     - 2.048 Mbit/s
+     - 32 bytes (256 bits)
+   * - DS3
+     - 3
+     - 0 to 2
+     - 44.736 Mbit/s
+     - 896 bytes (7,168 bits)
+
+A T1 or E1 with tag ``t`` lives in slot ``t``. DS3 ``k`` owns the 28 slots
+``k + 3j`` (``j`` = 0 to 27), and its bytes carry the tag ``k``. Each of the
+three groups of slots (slot number modulo 3) can carry one DS3 or T1 and E1
+tributaries, so the block also serves mixed loads such as one DS3 and 56 T1.
+Slots 84 to 127 are always idle for DS3 and T1 and slots 63 to 127 for E1, but
+any slot below 128 can be configured as T1 or E1.
+
+Input bus
+---------
+
+The demapper drives ``dmp_*`` on ``clk_line``. A byte is present when
+``dmp_valid`` is 1. The bus carries three kinds of beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - ``dmp_valid``
+     - ``dmp_cfg``
+     - ``dmp_pjust``
+     - ``dmp_njust``
+     - meaning
+   * - data
+     - 1
+     - 0
+     - 0
+     - 0
+     - one byte of tributary ``dmp_tag``
+   * - positive justification
+     - 0
+     - 0
+     - 1
+     - 0
+     - tributary ``dmp_tag`` left out one byte here
+   * - negative justification
+     - 1
+     - 0
+     - 0
+     - 1
+     - ``dmp_data`` is an extra byte of tributary ``dmp_tag``
+   * - configuration
+     - 1
+     - 1
+     - 0
+     - 0
+     - one byte of a configuration packet
+
+Any other combination with ``dmp_valid`` or a flag high is taken as follows:
+``dmp_cfg`` with ``dmp_valid`` makes a configuration byte and the
+justification flags are ignored; both justification flags high count as no
+event. The first bit in time of a tributary byte is ``dmp_data[7]``.
+
+A data or justification beat for a tag whose slot is idle, or for a DS3 tag
+above 2, is dropped. A tag of 84 or more with a T1 or E1 type is served like
+any other slot. Beats are taken at up to one per ``clk_line`` cycle, which is
+more than three full loads can offer (16.8 Mbyte/s at most for three DS3).
+
+Configuration packets
+---------------------
+
+A configuration packet is four bytes with ``dmp_cfg`` and ``dmp_valid`` high,
+carrying their index 0 to 3 in ``dmp_tag``. Other beats may come between the
+bytes of a packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - bits
+     - field
+   * - 0
+     - 7:6
+     - opcode: 0 set type, 1 set gains, 2 status request, 3 reserved
+   * - 0
+     - 5:4
+     - type (set type)
+   * - 0
+     - 3:0
+     - leak rate (set type, set gains)
+   * - 1
+     - 6:0
+     - slot; bit 7 must be 0
+   * - 2
+     - 7:4
+     - proportional shift ``kp``
+   * - 2
+     - 3:0
+     - integral shift ``ki``
+   * - 3
+     - 7:0
+     - check: byte 0 XOR byte 1 XOR byte 2 XOR ``8'hA5``
+
+The decoder waits for a byte with index 0 and then takes indices 1, 2 and 3 in
+order. A byte with an unexpected index ends the packet being collected; if
+that byte has index 0 it starts a new packet, otherwise the decoder waits for
+the next index 0. A packet is applied only when its check byte is right, its
+``dmp_tag[6:2]`` were 0 throughout, bit 7 of byte 1 is 0 and its opcode and
+slot are allowed. A packet that fails any of these sets the configuration
+error alarm and has no other effect.
+
+Set type (opcode 0) writes the slot's type, gains and leak rate and seeds the
+slot (specification, section Seeding). The rules for DS3:
+
+* Type DS3 is allowed only for slots 0 to 2 and writes all 28 slots
+  ``k + 3j`` of DS3 ``k``.
+* Type idle written to a slot that is part of a DS3 returns all 28 slots of
+  that DS3 to idle.
+* Type T1 or E1 written to a slot that is part of a DS3 is refused (error
+  alarm).
+
+Set gains (opcode 1) writes ``kp``, ``ki`` and the leak rate of a T1 or E1
+slot, or of DS3 ``k`` when written to slot ``k``, without seeding. Written to
+an idle slot it is refused.
+
+A status request (opcode 2) asks for one status report of the slot (below).
+It waits for the slot's next visit, at most 128 ``clk_core`` cycles. A status
+request that arrives while an earlier one is still waiting is refused with the
+configuration error alarm, so requests should be at least 1.2 us apart. The
+decoder never holds the FIFO for a report. A set type holds it for at most 12
+``clk_core`` cycles while the loop filter seeds the slot.
+
+A slot's configuration takes effect at one ``clk_core`` edge. A calendar
+visit, a byte write or a loop-filter job that looks the slot up in the same
+cycle sees the old configuration, and every later one sees the new one.
+
+Output bus
+----------
+
+Every ``clk_core`` cycle carries at most one beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - ``liu_valid``
+     - ``liu_status``
+     - ``liu_slot``
+     - ``liu_count``
+     - ``liu_bits``
+   * - none
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - data
+     - 1
+     - 0
+     - tributary tag (T1 or E1 slot, DS3 ``k``)
+     - 1 to 3
+     - bits, oldest in bit 0, unused bits 0
+   * - status
+     - 1
+     - 1
+     - payload
+     - index bits 4:3
+     - index bits 2:0
+
+A data beat carries the next ``liu_count`` bits of the tributary in the order
+in which they arrived. Data beats of one tributary never reorder, and each
+bit is delivered once, except across a slip.
+
+Status report
+-------------
+
+A status request is served at the slot's next calendar visit, when its fill
+and frequency word are captured together with the alarms. The report is seven
+status beats with indices 0 to 6, in order. Status beats take only cycles that
+carry no data beat, so a report can be spread over several calendar rounds and
+data beats are never delayed by it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - payload bits 6:0
+   * - 0
+     - slot number
+   * - 1
+     - type (bits 6:5), running (4), slip (3), overflow (2), FIFO overflow (1), configuration error (0)
+   * - 2
+     - fill, bits 6:0
+   * - 3
+     - fill, bits 13:7
+   * - 4
+     - frequency word, bits 6:0
+   * - 5
+     - frequency word, bits 13:7
+   * - 6
+     - frequency word, bits 19:14 (payload bit 6 is 0)
+
+The fill is in bits, as defined in the specification, section Output
+calendar. For a DS3 slot the report gives the values of its DS3. The slip and
+overflow alarms are sticky per tributary and are cleared when a report
+captures them. The configuration error alarm is sticky and is cleared when a
+report captures it. The FIFO overflow alarm is sticky until a line reset. A
+slot that is idle or not yet running reports fill and frequency as read from
+its memories.
+
+Resets
+------
+
+Both resets are active low. Each must be held low for at least four
+``clk_line`` cycles (206 ns) while both clocks run, so that every synchronizer
+and the FIFO pointers are cleared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect
+   * - ``rst_core_n`` low
+     - All core logic is cleared at once, asynchronously: the calendar, the
+       writer, the loop filter, the fill monitor, the decoder and the
+       configuration table (every slot idle). ``liu_valid`` is 0 from that
+       moment. The line side sees the reset through a synchronizer and drops
+       every input beat from the second ``clk_line`` edge after the fall; the
+       beats that it took before are discarded with the FIFO contents.
+   * - ``rst_core_n`` high
+     - The core leaves reset on the second ``clk_core`` edge, writes every
+       entry of every SRAM to 0 in 512 cycles, and then reports ready to the
+       line side. The line side accepts input from the fourth ``clk_line``
+       edge after it sees ready. In total, input is accepted at most 4.7 us
+       after ``rst_core_n`` rises, and the bench may rely on 5.0 us.
+   * - ``rst_line_n`` low
+     - The line side drops input from the second ``clk_line`` edge after the
+       fall and clears the FIFO. The core sees the reset through a
+       synchronizer within three ``clk_core`` cycles, stops taking FIFO words,
+       discards any that remain, and discards a configuration packet being
+       collected. Nothing else in the core changes: tributaries are served
+       from their elastic stores, which drain and slip if the reset lasts
+       long enough.
+   * - ``rst_line_n`` high
+     - Input is accepted from the fourth ``clk_line`` edge at which the
+       synchronized pin reads high, counting the first such edge as edge 1
+       (edges 1 and 2 release the synchronizer and edges 3 and 4 pass ready).
+   * - both low
+     - As for ``rst_core_n``.
+
+No input beat is accepted into the core while either domain is in reset, and
+no output beat leaves while the core is in reset or initializing. A slot's
+configuration survives a line reset, and its tributary continues once bytes
+arrive again. Because configuration packets are framed by their byte index, a
+packet that was cut by either reset is discarded and the next one is taken.
+
+Note that the line-domain logic uses a synchronous reset. An asynchronous clear
+of the FIFO write side could corrupt a word that the running core is about to
+read, so the line side is cleared only at ``clk_line`` edges and the core is
+told through its own synchronizer.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests
+     - outcome
+   * - ``wptr_ram`` entry
+     - writer writes, calendar reads, same cycle
+     - the calendar takes the writer's new value
+   * - ``nco_freq`` entry
+     - loop filter writes, calendar reads, same cycle
+     - the calendar takes the loop filter's new value
+   * - elastic-store word
+     - writer writes, calendar reads, same cycle
+     - never happens: the writer holds its write one cycle
+   * - ``nco_state`` entry
+     - calendar writes the state of one visit, calendar reads the next visit of the same tributary
+     - the read is one cycle after the write and sees the new state
+   * - ``loop_ram`` entry
+     - seeding and a loop-filter job
+     - a seed waits until no job is in flight, so a job never overwrites a seed
+   * - configuration table entry
+     - packet writes, lookups by calendar, writer and loop filter
+     - a lookup in the write cycle sees the old value
+   * - output bus
+     - data beat and status beat
+     - the data beat goes; the status beat waits for a free cycle
+   * - FIFO
+     - full when a beat arrives
+     - the beat is dropped and the FIFO overflow alarm is set
+
+Timing at the ports
+-------------------
+
+``dmp_*`` changes no earlier than 2.0 ns and is valid no later than 20.6 ns
+after a rising ``clk_line`` edge at the pin. ``liu_*`` is valid no later than
+4.8 ns after a rising ``clk_core`` edge (3.9 ns before the next one) and holds
+for at least 0.4 ns after the next edge, both measured from the mean clock
+arrival at the block's registers.

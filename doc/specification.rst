@@ -1,0 +1,358 @@
+Aizawl-DSYNC specification
+==========================
+
+Aizawl-DSYNC is the desynchronizer of a SONET/SDH demapper chip. The demapper
+recovers the bytes of 84 T1, 63 E1 or three DS3 tributaries from one STM-1 and
+hands them over on its 19.44 MHz byte clock, with gaps and justification
+events. We write each tributary's bytes into an elastic store and read them
+out a few bits at a time on the 115 MHz core clock, paced by a numerically
+controlled oscillator (NCO) for each tributary. One shared proportional-integral
+loop filter steers every NCO once per 125 us frame from its store's fill, so
+that the output rate follows the tributary's real rate and the justification
+steps are spread out by a bit-leak integrator.
+
+The block is one flat level in IHP SG13G2 with eight SRAMs. The ports, packets,
+beats, resets and collision outcomes are given in the interface specification.
+This page gives the units, memories, pipelines, arithmetic and the physical
+plan.
+
+Sizes and rates
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - how it follows
+   * - calendar slots ``SLOTS``
+     - 128
+     - one slot per tributary and 28 per DS3, a power of two keeps the slot counter simple
+   * - visit rate
+     - 898,437.5 Hz
+     - 115 MHz / 128
+   * - bits per visit (nominal)
+     - T1 1.7185, E1 2.2795, DS3 1.7783
+     - line rate / visit rate, a DS3 over 28 slots
+   * - frame
+     - 14,375 ``clk_core`` cycles
+     - 125 us at 115 MHz, a free-running counter
+   * - elastic store
+     - 256 bits per slot
+     - 166 us of T1, 125 us of E1, 160 us of DS3 over 7,168 bits
+   * - FIFO load
+     - one word per 5.9 ``clk_core`` cycles at most
+     - the writer takes one every three cycles
+
+The NCO sends at most 3 bits per visit, and 3 bits per visit cover an E1 at
+any ``SLOTS`` from 96 to 128.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - job
+     - memory ports owned
+   * - ``in_port``
+     - line, core
+     - input registers, 16-word asynchronous FIFO, packet decoder, slot configuration table, ready handshake
+     - none
+   * - ``es_writer``
+     - core
+     - byte into the elastic store, write pointer and event count, SRAM initialization
+     - ``es_bank0..3`` A, ``wptr_ram`` A
+   * - ``out_calendar``
+     - core
+     - slot counter, NCO update, two-bank read, bit selection, output beats
+     - ``nco_state`` A and B, ``nco_freq`` A, ``wptr_ram`` B, ``es_bank0..3`` B
+   * - ``fill_monitor``
+     - core
+     - slip and overflow alarms, status reports
+     - none
+   * - ``loop_filter``
+     - core
+     - frame counter, job sweep, leak, PI update, seeding
+     - ``loop_ram``, ``nco_freq`` B
+
+The SRAMs, clock gates, clock muxes and synchronizers sit behind wrapper
+modules (``sram_2p_512x16``, ``sram_2p_256x16``, ``sram_2p_256x32``,
+``sram_1p_256x64``, ``clock_gate``, ``clock_mux``, ``sync_2ff``,
+``reset_sync``). The top ``dsync`` holds the SRAM wrappers (``es_bank0`` to
+``es_bank3``, ``wptr_ram``, ``nco_state``, ``nco_freq``, ``loop_ram``), the
+clock muxes ``u_core_clock_mux`` and ``u_line_clock_mux``, the reset
+synchronizers and the five units.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - word layout
+   * - ``es_bank0..3``
+     - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - two bytes of a tributary, lane 0 in bits 7:0, lane 1 in bits 15:8
+   * - ``wptr_ram``
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - bits 9:0 write pointer in bytes, bits 15:10 event count
+   * - ``nco_state``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - bits 12:0 read pointer in bits, 30:13 NCO phase (18 fraction bits), 31 running
+   * - ``nco_freq``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - bits 19:0 frequency word (2 integer and 18 fraction bits), 31:20 zero
+   * - ``loop_ram``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - bits 19:0 integrator, 39:20 leak accumulator, 45:40 last event count, 46 baseline pending, 63:47 zero
+
+The 256-entry tables are indexed by the entry of a tributary: the slot for a
+T1 or E1, ``k`` for DS3 ``k``. Their upper halves are unused. The macros keep
+their contents through a reset, so the core writes every entry to 0 after
+each core reset (section Initialization).
+
+Elastic store
+-------------
+
+A T1 or E1 store is the 32 bytes of its slot. A DS3 store is a ring of 896
+bytes over its 28 slots, byte ``p`` lying in slot ``k + 3 * (p / 32)`` at byte
+``p mod 32``. Byte ``b`` of slot ``s`` is in word ``w = b / 2``, lane
+``b mod 2``, and word ``w`` lies in bank ``w[1:0]`` at address
+``{s, w[3:2]}``. Two consecutive words of a store are always in two different
+banks, also where a DS3 ring crosses from one slot to the next (word 15 is in
+bank 3, word 0 of the next slot in bank 0).
+
+Bit ``q`` of a store is bit ``7 - (q mod 8)`` of byte ``q / 8``, so the first
+bit in time of a byte (``dmp_data[7]``) has the lowest bit number. The write
+pointer counts bytes (0 to 31, or 0 to 895 for a DS3) and the read pointer
+counts bits (0 to 255, or 0 to 7,167). The ring size ``R`` is 256 bits or
+7,168 bits. The fill is ``(8 * wp - rp) mod R``, in bits, and the centre
+is ``R / 2``.
+
+Input port
+----------
+
+The input registers take every ``dmp_*`` pin on ``clk_line``. A beat that is
+data, a justification or a configuration byte becomes a 19-bit FIFO word:
+byte present, configuration, positive justification, negative justification,
+tag and byte. A word is pushed one edge after capture when the line side is
+out of reset and has seen ready. The FIFO holds 16 words in flip-flops, with
+Gray-coded pointers crossing through two-flop synchronizers. A word that finds
+the FIFO full is dropped and sets the FIFO overflow alarm, which crosses to
+the core through a synchronizer.
+
+The core side pops a word when the consumer is ready: configuration words go
+to the decoder, the others to the writer. The decoder assembles packets as in
+the interface specification and applies them to the configuration table, a
+register of 14 bits per slot (type 2, ``kp`` 4, ``ki`` 4, leak 4) with one
+clock gate per slot. A set type also sends a seed request to the calendar and
+the loop filter, and the decoder waits for the loop filter's acknowledge
+before it takes the next byte. A status request goes to the fill monitor,
+which refuses it while an earlier request is still waiting for its visit.
+
+Writer
+------
+
+The writer takes one FIFO word every three cycles at most, which keeps each
+port-A access of ``wptr_ram`` in its own cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - C0
+     - word accepted; slot type looked up; ``wptr_ram`` A read of the entry
+   * - C1
+     - pointer captured; new event count (+1 for a negative, -1 for a positive justification); store address and lane of the byte; new write pointer (wrapping at 32 or 896) when a byte is present
+   * - C2
+     - ``wptr_ram`` A writes the entry; the store write goes to its bank, unless the calendar reads the same bank and address at this edge, in which case it is held one cycle
+   * - C3
+     - a held store write completes; the next word may start its C0
+
+A word for an idle slot, or for a DS3 tag above 2, is dropped at C0 without
+any write. The calendar never reads the same store word two cycles in a row
+(successive visits serve different tributaries), so one cycle of hold always
+suffices, and the bank wrapper asserts that a write and a read of one address
+never meet.
+
+Output calendar
+---------------
+
+The calendar visits slot ``t mod 128`` in cycle ``t``. A visit to an idle slot
+does nothing. A visit to a T1 or E1 slot works on entry ``t``; a visit to a
+DS3 slot works on entry ``t mod 3``, so DS3 ``k`` is visited every third cycle
+for 84 cycles of each round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - edge
+     - work
+   * - V0
+     - before E0
+     - slot counter, configuration and seed lookup registered a cycle ahead, entry, read addresses
+   * - read
+     - E0
+     - ``nco_state`` A, ``nco_freq`` A and ``wptr_ram`` B read the entry
+   * - V1
+     - E1
+     - capture registers take the three words, with the writer's or loop filter's write data where a write met the read
+   * - update
+     - E1 to E2
+     - NCO add, bits to send, fill, slip test, new read pointer and phase, store word addresses
+   * - V2
+     - E2
+     - ``nco_state`` B writes the new state; both store banks read; the visit record goes to the fill monitor and loop filter
+   * - V3
+     - E3
+     - bank-local capture registers take the store words
+   * - V4
+     - E4
+     - bit selection into the output register, or a status beat when no data beat is due
+
+The next visit of the same DS3 reads at E3, one edge after the write, so it
+sees the new state without a bypass.
+
+The update for a visit, with ``f`` the fill from the captured pointers:
+
+* Seed pending for the entry: ``rp = 8 * wp``, phase 0, running 0, and the
+  seed flag is cleared. Nothing is sent.
+* Not running: when ``f`` has reached ``R / 2``, running becomes 1. Nothing is
+  sent. The slot thus starts from a half-full store holding only bytes
+  written after the seed.
+* Running: ``acc = phase + freq``, ``n = acc[19:18]`` (0 to 3), new phase
+  ``acc[17:0]``. If ``n > f`` the store has underflowed. If
+  ``f > R - 16`` it has overflowed. Either is a slip: ``rp = (8 * wp - R / 2)
+  mod R``, phase unchanged, nothing sent, and the visit record flags it.
+  Otherwise the ``n`` bits from ``rp`` are sent and ``rp = (rp + n) mod R``.
+
+The words read at V2 are the word that holds bit ``rp`` and the next word of
+the store, which hold every bit that can be sent. The read addresses depend
+only on the captured read pointer, and the calendar drives them during the
+cycle before E2, which is when the writer compares them with its pending
+write.
+
+Fill monitor
+------------
+
+The fill monitor keeps a slip and an overflow alarm for each entry, set by
+the visit records and cleared by a status capture. It also holds the status
+request from the decoder, captures the requested slot's visit record (fill,
+frequency word, running) with its type and alarms at the slot's next visit,
+and offers the seven status beats of the interface specification to the
+calendar's output stage one at a time.
+
+Loop filter
+-----------
+
+The loop filter counts frames of 14,375 cycles. At the start of each frame it
+sweeps every slot once, slot ``(9 * i) mod 128`` for ``i`` = 0 to 127 (9 is
+coprime with 128). The job for slot ``s`` waits for the visit record of slot
+``s`` and runs only when the slot is T1 or E1, or is DS3 ``k`` with
+``s = k``, and the record says running. A job's computation, its
+``loop_ram`` read and its writes fit in the nine cycles until the next
+slot's visit, so the sweep takes about 1,160 cycles of the frame.
+
+With the record's fill ``f`` and event count ``ev``, and the entry's
+``loop_ram`` word:
+
+* Baseline pending: last event count ``= ev``, pending cleared, nothing else
+  changes.
+* Otherwise, with signed arithmetic and arithmetic right shifts:
+
+  - ``d = ev - last`` as a 6-bit signed number, and ``last = ev``;
+  - leak accumulator ``LA += d * 2048`` (8 bits per event, 8 fraction bits),
+    held within 20-bit signed range;
+  - leak: ``LA`` moves toward 0 by ``2^leak`` without crossing it;
+  - error ``e = f - R / 2 - (LA >>> 8)``;
+  - ``E = e * 1024``;
+  - integrator ``I = clamp(I + (E >>> ki))``;
+  - frequency word ``F = clamp(I + (E >>> kp))``, written to ``nco_freq``.
+
+``clamp`` holds a value to 0 .. 786,431 (3.0 bits per visit less one step),
+so ``acc`` never reaches 4. A positive error means the store is filling, so
+the frequency rises. An event moves the fill by 8 bits and ``LA`` by the
+same amount, so the error is unchanged until the leak drains ``LA``.
+
+Seeding: a set type of T1, E1 or DS3 on entry ``e`` writes the type's nominal
+word to ``nco_freq`` and to the integrator, clears ``LA``, and sets baseline
+pending. The loop filter does this in a cycle with no job in flight and then
+acknowledges the decoder. The nominal word is
+``round(rate * SLOTS * 2^18 / 115 MHz)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - rate
+     - nominal word at 128 slots
+   * - T1
+     - 1.544 Mbit/s
+     - 450,505
+   * - E1
+     - 2.048 Mbit/s
+     - 597,561
+   * - DS3
+     - 44.736 Mbit/s / 28
+     - 466,177
+
+Initialization
+--------------
+
+After the core reset the writer runs an address counter from 0 to 511 and
+every owner writes 0 through its own port: the writer into all four banks
+and ``wptr_ram``, the calendar into ``nco_state``, the loop filter into
+``nco_freq`` and ``loop_ram``. Only then does the core raise ready, and until
+then the calendar visits nothing and the loop filter runs no job.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - clocks
+   * - ``clk_core``
+     - 8.70 ns
+     - west pin, through ``u_core_clock_mux``
+     - everything past the FIFO
+   * - ``clk_line``
+     - 51.44 ns
+     - north pin, through ``u_line_clock_mux``
+     - input registers, FIFO write side, line synchronizers
+   * - ``clk_scan``
+     - 40 ns
+     - west pin, selected by ``test_mode`` in both muxes
+     - every register in scan shift
+
+The core reset is asserted asynchronously and released through a
+``reset_sync`` in ``clk_core``. The line domain uses a synchronous reset: a
+``sync_2ff`` of ``rst_line_n`` and a ``sync_2ff`` of ``rst_core_n``, both in
+``clk_line``, and the line logic is cleared while either reads low. A
+``sync_2ff`` of ``rst_line_n`` in ``clk_core`` tells the core side of the FIFO
+to stop and discard. In ``test_mode`` the reset pins drive both domains
+directly so that scan controls them.
+
+The crossings are the FIFO's Gray pointers (one each way), the ready flag
+(core to line), the FIFO overflow alarm (line to core) and the two resets.
+The FIFO words themselves are held data, read only after the write pointer
+that covers them has crossed.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq``). The clock gates are
+``sg13g2_slgcp_1`` with ``scan_en`` on their test enable. Chain 0 holds the
+line domain and chains 1 to 7 the core domain, so no chain crosses between
+the two trees, and no chain ends on a synchronizer's first stage. The flops
+are swapped after floorplan and stitched by placement after global placement.
