@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before design work began,
+by working concrete cases through it. Findings R1 to R10 come from that
+review, and S1 and S2 from a second set of cases on the plan's clocking and
+ports. Each finding was shown with its failing case, and the specification
+was fixed as stated. The last column names the testbench run
+(``+test=NAME``), assertion or flow check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At a fill of 2 bits the calendar reads, on port B, the bank word that
+       the writer completes on port A in the same cycle. The macro has no
+       collision handling, so the two bits sent are undefined in silicon,
+       while the ideal model returns the old word.
+     - high
+     - The calendar drives its two read addresses in the cycle before the
+       read, and the writer holds a store write that matches either one for
+       one cycle. Consecutive calendar visits serve different tributaries,
+       so one cycle always suffices.
+     - assertion in ``sram_2p_512x16``; ``low_fill``
+   * - R2
+     - A positive justification without a byte is lost when FIFO words are
+       pushed on ``dmp_valid`` alone, so the loop filter steers on an 8-bit
+       fill step instead of leaking it.
+     - medium
+     - A 19-bit FIFO word with a byte-present bit, pushed on a byte or
+       either justification flag. The writer counts the event and writes a
+       byte only when one is present.
+     - ``justification``
+   * - R3
+     - A workload of T1 and DS3 never drives ``liu_count`` 3, and the
+       service-rate figure alone reads 128 even for an NCO capped at 2 bits.
+     - medium
+     - The workload runs 84 T1, 63 E1 and three DS3 in phases and prints the
+       delivered against the offered rate per type, the 3-bit beat count and
+       the slips.
+     - ``workload``
+   * - R4
+     - During the RAM initialization after a core reset the FIFO fills after
+       about 95 cycles and about 22 words, possibly part of a packet, are
+       lost.
+     - medium
+     - The core reports ready only after initialization, and the line side
+       drops input until it sees ready. The FIFO overflow alarm stays as a
+       guard.
+     - ``core_reset``
+   * - R5
+     - The output fields add up to 13 bits, while the plan called the bus 14
+       bits wide.
+     - low
+     - The 14-bit bus includes ``liu_valid``. The interface specification
+       gives the width once.
+     - port table of the interface specification; ``design`` check
+   * - R6
+     - With ``nco_state`` stacked 100 um below ``nco_freq``, the channel
+       between them opens to the die through a 17 um gap, against at least
+       91 nets.
+     - high
+     - ``nco_freq`` and ``nco_state`` sit in the north-west and south-west
+       corners at the same x, and the update logic uses the west end of the
+       middle band, open along its full height.
+     - floorplan check in CI (clear height at the west end); placed run
+       record
+   * - R7
+     - The quoted die was the core, and utilization was ambiguous: the tools
+       count macros and read about 70% where the plan meant 52%.
+     - medium
+     - Starting utilization is the standard-cell area over the core less
+       the macros, and the die is derived with its margins. The floorplan
+       script prints both figures.
+     - floorplan check in CI
+   * - R8
+     - An offset built from tree cells shrinks to about half at the fast
+       corner, so one planned figure cannot be within 100 ps at both.
+     - medium
+     - Each offset is planned per corner, and fast-corner hold is budgeted
+       with the fast values.
+     - skew schedule script (after the clock tree)
+   * - R9
+     - A reset of one domain reaches the other domain's port logic two or
+       three cycles late, so beats still leave and a FIFO word may be popped
+       from a pointer that was cleared under it.
+     - high
+     - The line domain is cleared synchronously, and each domain learns of
+       the other's reset through its own synchronizer before any pointer
+       changes: the line side stops pushing and clears its write pointer only
+       on ``clk_line`` edges, and the core stops popping and flushes within
+       three ``clk_core`` cycles, ahead of the cleared pointer. Each reset
+       lasts at least four ``clk_line`` cycles.
+     - ``core_reset``, ``line_reset``, ``reset_min``
+   * - R10
+     - After a core reset every slot's frequency and integrator share one
+       value, so an E1 started at the T1 word slips within two loop updates.
+     - medium
+     - A set type seeds the slot with its type's nominal word, clears the
+       leak and takes the event count as baseline. The slot starts only once
+       its store is half full of bytes written after the seed.
+     - ``seed``
+   * - S1
+     - A line reset cleared core-side FIFO registers asynchronously while the
+       writer and the configuration table kept running and sampling them, so
+       a live slot could take a byte with another word's tag or a
+       half-decoded setting, and ``liu_valid`` dropped asynchronously.
+     - high
+     - A line reset never clears core registers. The core sees it through a
+       synchronizer and stops popping and discards synchronously, before the
+       cleared write pointer can arrive. ``liu_valid`` is reset by the core
+       reset alone.
+     - ``line_reset``, ``reset_min``
+   * - S2
+     - After a reset in the middle of a configuration packet, the decoder
+       took a payload byte as the start of a packet and could rewrite a live
+       slot.
+     - high
+     - Each packet byte carries its index in ``dmp_tag``, so the decoder
+       starts only at index 0, and a check byte guards every packet.
+     - ``config``, ``core_reset``, ``line_reset``
