@@ -1,0 +1,465 @@
+// Loop filter. Once per frame it sweeps the slots with a stride coprime with
+// SLOTS, so that each job's visit record arrives just as the previous job
+// has finished. A job reads the entry's loop_ram word, runs the leak and the
+// proportional-integral update through a seven-stage pipeline, and writes
+// loop_ram and nco_freq. Seeds and the initialization sweep use the same
+// ports in cycles where no job holds an entry.
+module loop_filter #(
+  parameter int SLOTS = 128
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // Initialization
+  input  logic               init_busy,
+  input  logic [8:0]         init_addr,
+
+  // Configuration, of which the loop filter reads gains and leak
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [SLOTS*14-1:0] slot_config,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic               seed_request,
+  input  logic [6:0]         seed_entry,
+  input  logic [1:0]         seed_type,
+  output logic               seed_ack,
+
+  // Visit record
+  input  logic               visit_valid,
+  input  logic [6:0]         visit_slot,
+  input  logic [6:0]         visit_entry,
+  input  logic [1:0]         visit_type,
+  input  logic               visit_running,
+  input  logic [12:0]        visit_fill,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic               visit_slip,
+  input  logic               visit_overflow,
+  input  logic [19:0]        visit_freq,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [5:0]         visit_events,
+
+  // loop_ram
+  output logic               loop_read,
+  output logic               loop_write,
+  output logic [7:0]         loop_addr,
+  output logic [63:0]        loop_write_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]        loop_read_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // nco_freq port B
+  output logic               freq_write,
+  output logic [7:0]         freq_write_addr,
+  output logic [31:0]        freq_write_data
+);
+
+  localparam logic [1:0] TYPE_T1 = 2'd1;
+  localparam logic [1:0] TYPE_E1 = 2'd2;
+  localparam logic [1:0] TYPE_DS3 = 2'd3;
+
+  localparam int FRAME = 14375;
+  localparam logic [19:0] FREQ_MAX = 20'd786431;
+
+  // Nominal frequency word, round(rate * SLOTS * 2^18 / 115 MHz)
+  function automatic logic [19:0] nominal_word(input longint unsigned bits, input longint unsigned per);
+    longint unsigned scaled;
+    longint unsigned divisor;
+    scaled = bits * longint'(SLOTS) * 64'd262144;
+    divisor = 64'd115000000 * per;
+    return 20'((2 * scaled + divisor) / (2 * divisor));
+  endfunction
+
+  localparam logic [19:0] NOMINAL_T1 = nominal_word(1544000, 1);
+  localparam logic [19:0] NOMINAL_E1 = nominal_word(2048000, 1);
+  localparam logic [19:0] NOMINAL_DS3 = nominal_word(44736000, 28);
+
+  // Smallest stride of at least 9 that is coprime with SLOTS (9 at 128).
+  // Jobs take nine cycles, so a shorter stride would overlap them.
+  function automatic int sweep_stride();
+    int stride;
+    int a;
+    int b;
+    int r;
+    for (stride = 9; stride < SLOTS; stride++) begin
+      a = stride;
+      b = SLOTS;
+      while (b != 0) begin
+        r = a % b;
+        a = b;
+        b = r;
+      end
+      if (a == 1) begin
+        break;
+      end
+    end
+    return stride;
+  endfunction
+
+  localparam int STRIDE = sweep_stride();
+
+  // Slot gains and leak
+  logic [3:0] slot_kp [SLOTS];
+  logic [3:0] slot_ki [SLOTS];
+  logic [3:0] slot_leak [SLOTS];
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_gains
+    assign slot_kp[s] = slot_config[s*14+8 +: 4];
+    assign slot_ki[s] = slot_config[s*14+4 +: 4];
+    assign slot_leak[s] = slot_config[s*14 +: 4];
+  end
+
+  // Frame counter
+  logic [13:0] frame_count;
+  logic        frame_end;
+
+  assign frame_end = frame_count == 14'(FRAME - 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_count <= 14'd0;
+    end else if (frame_end) begin
+      frame_count <= 14'd0;
+    end else begin
+      frame_count <= frame_count + 14'd1;
+    end
+  end
+
+  // Sweep
+  logic [7:0] jobs_left;
+  logic [6:0] job_slot;
+  logic       record_hit;
+  logic       record_runs;
+  logic       job_start;
+
+  assign record_hit = visit_valid && jobs_left != 8'd0 && visit_slot == job_slot;
+  assign record_runs = visit_running && (visit_type == TYPE_T1 || visit_type == TYPE_E1 || (visit_type == TYPE_DS3 && visit_entry == visit_slot));
+  assign job_start = record_hit && record_runs;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      jobs_left <= 8'(SLOTS);
+      job_slot <= 7'd0;
+    end else if (frame_end) begin
+      jobs_left <= 8'(SLOTS);
+      job_slot <= 7'd0;
+    end else if (record_hit) begin
+      jobs_left <= jobs_left - 8'd1;
+      job_slot <= (job_slot >= 7'(SLOTS - STRIDE)) ? job_slot - 7'(SLOTS - STRIDE) : job_slot + 7'(STRIDE);
+    end
+  end
+
+  // Job pipeline: fields carried by every stage
+  logic [7:1] stage_valid;
+  logic [6:0] stage_entry [1:7];
+  logic [5:0] stage_events [1:7];
+  logic [7:2] stage_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      stage_pending <= '0;
+      for (int i = 1; i <= 7; i++) begin
+        stage_entry[i] <= 7'd0;
+        stage_events[i] <= 6'd0;
+      end
+    end else begin
+      stage_valid <= {stage_valid[6:1], job_start};
+      stage_pending <= {stage_pending[6:2], loop_read_data[46]};
+      stage_entry[1] <= job_slot;
+      stage_events[1] <= visit_events;
+      for (int i = 2; i <= 7; i++) begin
+        stage_entry[i] <= stage_entry[i-1];
+        stage_events[i] <= stage_events[i-1];
+      end
+    end
+  end
+
+  // Stage 1: fill error, while loop_ram reads the entry
+  logic signed [13:0] job_error;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_error <= 14'sd0;
+    end else begin
+      job_error <= signed'({1'b0, visit_fill}) - ((visit_type == TYPE_DS3) ? 14'sd3584 : 14'sd128);
+    end
+  end
+
+  // Stage 2: loop_ram word
+  logic [19:0]        word_integrator;
+  logic signed [19:0] word_leak;
+  logic [5:0]         word_last;
+  logic signed [13:0] word_error;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_integrator <= 20'd0;
+      word_leak <= 20'sd0;
+      word_last <= 6'd0;
+      word_error <= 14'sd0;
+    end else begin
+      word_integrator <= loop_read_data[19:0];
+      word_leak <= signed'(loop_read_data[39:20]);
+      word_last <= loop_read_data[45:40];
+      word_error <= job_error;
+    end
+  end
+
+  // Stage 3: events into the leak accumulator, gains looked up
+  logic signed [5:0]  event_step;
+  logic signed [20:0] leak_sum;
+  logic signed [19:0] leak_added;
+
+  assign event_step = signed'(stage_events[2] - word_last);
+  assign leak_sum = 21'(word_leak) + 21'(signed'({event_step, 11'd0}));
+
+  always_comb begin
+    if (stage_pending[2]) begin
+      leak_added = word_leak;
+    end else if (leak_sum > 21'sd524287) begin
+      leak_added = 20'sh7ffff;
+    end else if (leak_sum < -21'sd524288) begin
+      leak_added = 20'sh80000;
+    end else begin
+      leak_added = 20'(leak_sum);
+    end
+  end
+
+  logic [19:0]        summed_integrator;
+  logic signed [19:0] summed_leak;
+  logic signed [13:0] summed_error;
+  logic [3:0]         summed_leak_rate;
+  logic [3:0]         summed_kp;
+  logic [3:0]         summed_ki;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      summed_integrator <= 20'd0;
+      summed_leak <= 20'sd0;
+      summed_error <= 14'sd0;
+      summed_leak_rate <= 4'd0;
+      summed_kp <= 4'd0;
+      summed_ki <= 4'd0;
+    end else begin
+      summed_integrator <= word_integrator;
+      summed_leak <= leak_added;
+      summed_error <= word_error;
+      summed_leak_rate <= slot_leak[stage_entry[2]];
+      summed_kp <= slot_kp[stage_entry[2]];
+      summed_ki <= slot_ki[stage_entry[2]];
+    end
+  end
+
+  // Stage 4: leak by 2^leak toward zero, never past it
+  logic signed [20:0] leak_toward_zero;
+  logic signed [19:0] leak_drained;
+
+  assign leak_toward_zero = summed_leak[19] ? 21'(summed_leak) + 21'(21'd1 << summed_leak_rate)
+                                            : 21'(summed_leak) - 21'(21'd1 << summed_leak_rate);
+
+  always_comb begin
+    if (stage_pending[3]) begin
+      leak_drained = summed_leak;
+    end else if (leak_toward_zero[20] != summed_leak[19]) begin
+      leak_drained = 20'sd0;
+    end else begin
+      leak_drained = 20'(leak_toward_zero);
+    end
+  end
+
+  logic [19:0]        leaked_integrator;
+  logic signed [19:0] leaked_leak;
+  logic signed [13:0] leaked_error;
+  logic [3:0]         leaked_kp;
+  logic [3:0]         leaked_ki;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      leaked_integrator <= 20'd0;
+      leaked_leak <= 20'sd0;
+      leaked_error <= 14'sd0;
+      leaked_kp <= 4'd0;
+      leaked_ki <= 4'd0;
+    end else begin
+      leaked_integrator <= summed_integrator;
+      leaked_leak <= leak_drained;
+      leaked_error <= summed_error;
+      leaked_kp <= summed_kp;
+      leaked_ki <= summed_ki;
+    end
+  end
+
+  // Stage 5: error and its two shifts
+  logic signed [13:0] error;
+  logic signed [23:0] error_scaled;
+
+  assign error = leaked_error - 14'(leaked_leak >>> 8);
+  assign error_scaled = {error, 10'd0};
+
+  logic [19:0]        scaled_integrator;
+  logic signed [19:0] scaled_leak;
+  logic signed [23:0] scaled_integral;
+  logic signed [23:0] scaled_proportional;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scaled_integrator <= 20'd0;
+      scaled_leak <= 20'sd0;
+      scaled_integral <= 24'sd0;
+      scaled_proportional <= 24'sd0;
+    end else begin
+      scaled_integrator <= leaked_integrator;
+      scaled_leak <= leaked_leak;
+      scaled_integral <= error_scaled >>> leaked_ki;
+      scaled_proportional <= error_scaled >>> leaked_kp;
+    end
+  end
+
+  // Stage 6: integrator
+  logic signed [24:0] integral_sum;
+  logic [19:0]        integral_next;
+
+  assign integral_sum = signed'({5'd0, scaled_integrator}) + 25'(scaled_integral);
+
+  always_comb begin
+    if (stage_pending[5]) begin
+      integral_next = scaled_integrator;
+    end else if (integral_sum < 25'sd0) begin
+      integral_next = 20'd0;
+    end else if (integral_sum > 25'(FREQ_MAX)) begin
+      integral_next = FREQ_MAX;
+    end else begin
+      integral_next = 20'(integral_sum);
+    end
+  end
+
+  logic [19:0]        integrated_integrator;
+  logic signed [19:0] integrated_leak;
+  logic signed [23:0] integrated_proportional;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integrated_integrator <= 20'd0;
+      integrated_leak <= 20'sd0;
+      integrated_proportional <= 24'sd0;
+    end else begin
+      integrated_integrator <= integral_next;
+      integrated_leak <= scaled_leak;
+      integrated_proportional <= scaled_proportional;
+    end
+  end
+
+  // Stage 7: frequency word
+  logic signed [24:0] freq_sum;
+  logic [19:0]        freq_next;
+
+  assign freq_sum = signed'({5'd0, integrated_integrator}) + 25'(integrated_proportional);
+
+  always_comb begin
+    if (freq_sum < 25'sd0) begin
+      freq_next = 20'd0;
+    end else if (freq_sum > 25'(FREQ_MAX)) begin
+      freq_next = FREQ_MAX;
+    end else begin
+      freq_next = 20'(freq_sum);
+    end
+  end
+
+  logic [19:0]        result_integrator;
+  logic signed [19:0] result_leak;
+  logic [19:0]        result_freq;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_integrator <= 20'd0;
+      result_leak <= 20'sd0;
+      result_freq <= 20'd0;
+    end else begin
+      result_integrator <= integrated_integrator;
+      result_leak <= integrated_leak;
+      result_freq <= freq_next;
+    end
+  end
+
+  logic result_valid;
+  logic result_pending;
+
+  assign result_valid = stage_valid[7];
+  assign result_pending = stage_pending[7];
+
+  // Seeding
+  logic        init_write;
+  logic        job_busy;
+  logic        seed_write;
+  logic [19:0] seed_word;
+
+  assign init_write = init_busy && !init_addr[8];
+  assign job_busy = stage_valid != 7'd0;
+  assign seed_write = seed_request && !seed_ack && !init_busy && !job_start && !job_busy;
+
+  always_comb begin
+    case (seed_type)
+      TYPE_T1:  seed_word = NOMINAL_T1;
+      TYPE_E1:  seed_word = NOMINAL_E1;
+      TYPE_DS3: seed_word = NOMINAL_DS3;
+      default:  seed_word = 20'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_ack <= 1'b0;
+    end else begin
+      seed_ack <= seed_write;
+    end
+  end
+
+  // loop_ram port
+  assign loop_read = job_start;
+  assign loop_write = result_valid || seed_write || init_write;
+
+  always_comb begin
+    if (job_start) begin
+      loop_addr = {1'b0, job_slot};
+    end else if (result_valid) begin
+      loop_addr = {1'b0, stage_entry[7]};
+    end else if (seed_write) begin
+      loop_addr = {1'b0, seed_entry};
+    end else begin
+      loop_addr = init_addr[7:0];
+    end
+  end
+
+  always_comb begin
+    if (result_valid) begin
+      loop_write_data = {17'd0, 1'b0, stage_events[7], result_leak, result_integrator};
+    end else if (seed_write) begin
+      loop_write_data = {17'd0, 1'b1, 6'd0, 20'd0, seed_word};
+    end else begin
+      loop_write_data = 64'd0;
+    end
+  end
+
+  // nco_freq port B
+  assign freq_write = (result_valid && !result_pending) || seed_write || init_write;
+
+  always_comb begin
+    if (result_valid) begin
+      freq_write_addr = {1'b0, stage_entry[7]};
+      freq_write_data = {12'd0, result_freq};
+    end else if (seed_write) begin
+      freq_write_addr = {1'b0, seed_entry};
+      freq_write_data = {12'd0, seed_word};
+    end else begin
+      freq_write_addr = init_addr[7:0];
+      freq_write_data = 32'd0;
+    end
+  end
+
+  // Jobs never overlap, so one job's write never meets the next one's read
+  assert property (@(posedge clk) !(job_start && job_busy))
+    else $error("loop_filter: job for slot %0d started while another is in flight", job_slot);
+
+  assert property (@(posedge clk) !(result_valid && (init_busy || seed_write)))
+    else $error("loop_filter: loop_ram write of entry %0d met another write", stage_entry[7]);
+
+endmodule
