@@ -1,0 +1,53 @@
+// Demapper bus input registers, FIFO push and the FIFO overflow alarm
+module line_input (
+  input  logic        line_clk,
+  input  logic        line_rst_n,
+  input  logic        ready,
+  input  logic        dmp_valid,
+  input  logic [7:0]  dmp_data,
+  input  logic [6:0]  dmp_tag,
+  input  logic        dmp_pjust,
+  input  logic        dmp_njust,
+  input  logic        dmp_cfg,
+  input  logic        full,
+  output logic        push,
+  output logic [18:0] push_word,
+  output logic        overflow
+);
+
+  logic       present;
+  logic       cfg;
+  logic       pjust;
+  logic       njust;
+  logic [6:0] tag;
+  logic [7:0] data;
+
+  // A beat is accepted at the edge that captures it, and only while the
+  // core reports ready. The justification flags of a configuration byte are
+  // kept but never read.
+  always_ff @(posedge line_clk) begin
+    if (!line_rst_n) begin
+      present <= 1'b0;
+      cfg <= 1'b0;
+      pjust <= 1'b0;
+      njust <= 1'b0;
+      tag <= '0;
+      data <= '0;
+      overflow <= 1'b0;
+    end else begin
+      present <= ready && dmp_valid;
+      cfg <= ready && dmp_valid && dmp_cfg;
+      pjust <= ready && dmp_pjust;
+      njust <= ready && dmp_njust;
+      tag <= dmp_tag;
+      data <= dmp_data;
+      if (push && full) begin
+        overflow <= 1'b1;
+      end
+    end
+  end
+
+  assign push = present || pjust || njust;
+  assign push_word = {present, cfg, pjust, njust, tag, data};
+
+endmodule

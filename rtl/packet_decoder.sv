@@ -1,0 +1,200 @@
+// Configuration packet decoder. Bytes are framed by the index in tag bits 1:0,
+// and a packet of indices 0 to 3 is judged when its check byte arrives. A
+// packet that passes becomes one registered command at the next edge: a
+// table write, a seed request or a status request. Anything else gives a
+// configuration error pulse.
+module packet_decoder #(
+  parameter int SLOTS = 128
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                flush,
+  input  logic                cfg_valid,
+  input  logic [7:0]          cfg_byte,
+  input  logic [6:0]          cfg_tag,
+  output logic                cfg_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [SLOTS*14-1:0] slot_config,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                table_write,
+  output logic                table_group,
+  output logic [6:0]          command_slot,
+  output logic [13:0]         table_data,
+  output logic                seed_set,
+  output logic                seed_request,
+  input  logic                seed_ack,
+  output logic                status_request,
+  input  logic                status_busy,
+  output logic                config_error
+);
+
+  localparam logic [1:0] IDLE = 2'd0;
+  localparam logic [1:0] DS3 = 2'd3;
+
+  localparam logic [1:0] SET_TYPE = 2'd0;
+  localparam logic [1:0] SET_GAINS = 2'd1;
+  localparam logic [1:0] STATUS = 2'd2;
+
+  logic [1:0] expected;
+  logic [7:0] header;
+  logic [7:0] slot_byte;
+  logic [7:0] gains;
+  logic       tag_fault;
+
+  // A seed holds the next byte until the loop filter has written it.
+  assign cfg_ready = !seed_request;
+
+  logic       take;
+  logic [1:0] index;
+  logic       high_tag;
+  logic       collecting;
+
+  assign take = cfg_valid && cfg_ready;
+  assign index = cfg_tag[1:0];
+  assign high_tag = cfg_tag[6:2] != 5'd0;
+  assign collecting = expected != 2'd0;
+
+  // Current type of the addressed slot
+  logic [1:0] slot_types [128];
+  logic [1:0] current;
+
+  for (genvar s = 0; s < 128; s++) begin : g_type
+    if (s < SLOTS) begin : g_used
+      assign slot_types[s] = slot_config[s*14+12 +: 2];
+    end else begin : g_unused
+      assign slot_types[s] = IDLE;
+    end
+  end
+
+  assign current = slot_types[slot_byte[6:0]];
+
+  // Packet fields
+  logic [1:0] opcode;
+  logic [1:0] new_type;
+  logic [6:0] slot;
+  logic [1:0] group;
+  logic       check_good;
+  logic       form_good;
+  logic       slot_good;
+  logic       low_slot;
+
+  assign opcode = header[7:6];
+  assign new_type = header[5:4];
+  assign slot = slot_byte[6:0];
+  assign group = 2'(slot % 7'd3);
+  assign check_good = (header ^ slot_byte ^ gains ^ 8'ha5) == cfg_byte;
+  assign form_good = check_good && !tag_fault && !high_tag && !slot_byte[7];
+  assign slot_good = 32'(slot) < SLOTS;
+  assign low_slot = slot < 7'd3;
+
+  // Command for a complete packet
+  logic       allowed;
+  logic       write_group;
+  logic [6:0] target;
+  logic [1:0] write_type;
+
+  always_comb begin
+    allowed = 1'b0;
+    write_group = 1'b0;
+    target = slot;
+    write_type = new_type;
+    case (opcode)
+      SET_TYPE: begin
+        if (new_type == DS3) begin
+          allowed = low_slot;
+          write_group = 1'b1;
+        end else if (new_type == IDLE) begin
+          allowed = 1'b1;
+          write_group = current == DS3;
+        end else begin
+          allowed = current != DS3;
+        end
+      end
+      SET_GAINS: begin
+        allowed = current != IDLE && (current != DS3 || low_slot);
+        write_group = current == DS3;
+        write_type = current;
+      end
+      STATUS: begin
+        allowed = !status_busy;
+      end
+      default: begin
+        allowed = 1'b0;
+      end
+    endcase
+    allowed = allowed && form_good && slot_good;
+    if (write_group) begin
+      target = {5'd0, group};
+    end
+  end
+
+  // Framing and commands
+  logic complete;
+
+  assign complete = take && index == 2'd3 && expected == 2'd3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expected <= 2'd0;
+      header <= '0;
+      slot_byte <= '0;
+      gains <= '0;
+      tag_fault <= 1'b0;
+      table_write <= 1'b0;
+      table_group <= 1'b0;
+      command_slot <= '0;
+      table_data <= '0;
+      seed_set <= 1'b0;
+      seed_request <= 1'b0;
+      status_request <= 1'b0;
+      config_error <= 1'b0;
+    end else begin
+      table_write <= 1'b0;
+      seed_set <= 1'b0;
+      status_request <= 1'b0;
+      config_error <= 1'b0;
+
+      if (seed_ack) begin
+        seed_request <= 1'b0;
+      end
+
+      if (flush) begin
+        expected <= 2'd0;
+      end else if (take) begin
+        if (index == 2'd0) begin
+          header <= cfg_byte;
+          tag_fault <= high_tag;
+          expected <= 2'd1;
+          config_error <= collecting;
+        end else if (index == expected) begin
+          tag_fault <= tag_fault || high_tag;
+          expected <= expected + 2'd1;
+          if (index == 2'd1) begin
+            slot_byte <= cfg_byte;
+          end
+          if (index == 2'd2) begin
+            gains <= cfg_byte;
+          end
+        end else begin
+          expected <= 2'd0;
+          config_error <= collecting;
+        end
+      end
+
+      if (complete && !flush) begin
+        config_error <= !allowed;
+        command_slot <= target;
+        table_group <= write_group;
+        table_data <= {write_type, gains, header[3:0]};
+        table_write <= allowed && (opcode == SET_TYPE || opcode == SET_GAINS);
+        seed_set <= allowed && opcode == SET_TYPE && new_type != IDLE;
+        seed_request <= allowed && opcode == SET_TYPE && new_type != IDLE;
+        status_request <= allowed && opcode == STATUS;
+      end
+
+      assert (!(seed_ack && !seed_request))
+        else $error("seed acknowledge without a request");
+    end
+  end
+
+endmodule
