@@ -6,7 +6,7 @@ module clock_gate (
   output logic gated_clk
 );
 
-  sg13g2_slgcp_1 cell (
+  sg13g2_slgcp_1 u_gate (
     .CLK  (clk),
     .GATE (enable),
     .SCE  (scan_en),

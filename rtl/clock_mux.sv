@@ -6,7 +6,7 @@ module clock_mux (
   output logic clk
 );
 
-  sg13g2_mux2_2 cell (
+  sg13g2_mux2_2 u_mux (
     .A0 (func_clk),
     .A1 (scan_clk),
     .S  (test_mode),
