@@ -1,0 +1,80 @@
+# Pin sides: demapper bus north, line-interface bus south, chip and test west
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+proc ports {block patterns} {
+    set names {}
+    foreach bterm [$block getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend names [$bterm getName]
+                break
+            }
+        }
+    }
+    return $names
+}
+
+proc microns {value dbu} {
+    return [format %.2f [expr {$value / double($dbu)}]]
+}
+
+# Macro rows as placed
+set north {}
+set south {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] == [$core yMax]} { lappend north $box }
+    if {[$box yMin] == [$core yMin]} { lappend south $box }
+}
+proc by_x {a b} { expr {[$a xMin] - [$b xMin]} }
+set north [lsort -command by_x $north]
+set south [lsort -command by_x $south]
+
+# Input channel: the widest gap in the north row
+set widest 0
+for {set i 1} {$i < [llength $north]} {incr i} {
+    set left [lindex $north [expr {$i - 1}]]
+    set right [lindex $north $i]
+    if {[$right xMin] - [$left xMax] > $widest} {
+        set widest [expr {[$right xMin] - [$left xMax]}]
+        set input_x0 [$left xMax]
+        set input_x1 [$right xMin]
+    }
+}
+
+# Output channel: the gap east of wptr_ram
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x16_c2_bm_bist"} {
+        set output_x0 [[$inst getBBox] xMax]
+    }
+}
+foreach box $south {
+    if {[$box xMin] > $output_x0} {
+        set output_x1 [$box xMin]
+        break
+    }
+}
+
+# West band between nco_state and nco_freq; clk_core at its middle
+set west_y0 [[lindex $south 0] yMax]
+set west_y1 [[lindex $north 0] yMin]
+set middle [expr {($west_y0 + $west_y1) / 2}]
+
+set_io_pin_constraint -region top:[microns $input_x0 $dbu]-[microns $input_x1 $dbu] \
+    -pin_names [ports $block {clk_line rst_line_n dmp_*}]
+set_io_pin_constraint -region bottom:[microns $output_x0 $dbu]-[microns $output_x1 $dbu] \
+    -pin_names [ports $block {liu_*}]
+set_io_pin_constraint -region left:[microns [expr {$middle - 2 * $dbu}] $dbu]-[microns [expr {$middle + 2 * $dbu}] $dbu] \
+    -pin_names clk_core
+set_io_pin_constraint -region left:[microns $west_y0 $dbu]-[microns $west_y1 $dbu] \
+    -pin_names [ports $block {rst_core_n clk_scan test_mode scan_en scan_in* scan_out*}]
+
+puts "Pin regions"
+puts "  north x [microns $input_x0 $dbu] to [microns $input_x1 $dbu]"
+puts "  south x [microns $output_x0 $dbu] to [microns $output_x1 $dbu]"
+puts "  west  y [microns $west_y0 $dbu] to [microns $west_y1 $dbu], clk_core at [microns $middle $dbu]"

@@ -1,0 +1,16 @@
+# Synthesis
+
+export SYNTH_HIERARCHICAL = 0
+
+# The flow runs slang with --ignore-assertions, so the wrappers' immediate
+# assertions stay out of the netlist. Yosys's own reader rejects their
+# action blocks.
+export SYNTH_HDL_FRONTEND = slang
+
+# The default ABC script gives slow logic on this kit.
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8700
+
+# ABC leaves about one buffer for every logic cell. The floorplan step
+# removes them, and cell counts and areas are quoted without them.
+export REMOVE_ABC_BUFFERS = 1
