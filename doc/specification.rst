@@ -184,10 +184,12 @@ never meet.
 Output calendar
 ---------------
 
-The calendar visits slot ``t mod 128`` in cycle ``t``. A visit to an idle slot
-does nothing. A visit to a T1 or E1 slot works on entry ``t``; a visit to a
-DS3 slot works on entry ``t mod 3``, so DS3 ``k`` is visited every third cycle
-for 84 cycles of each round.
+The calendar visits slot ``t mod SLOTS`` in cycle ``t``. A visit to a T1 or
+E1 slot works on entry ``t``, and a visit to a DS3 slot works on entry
+``t mod 3``, so DS3 ``k`` is visited every third cycle for 84 cycles of each
+round. A visit to an idle slot reads the entry of its slot number and sends
+its visit record, so that a status report and the loop filter's sweep see
+every slot, but it writes nothing and sends no beat.
 
 .. list-table::
    :header-rows: 1
@@ -196,20 +198,20 @@ for 84 cycles of each round.
      - edge
      - work
    * - V0
-     - before E0
-     - slot counter, configuration and seed lookup registered a cycle ahead, entry, read addresses
+     - E-1
+     - the slot counter's slot is registered with its type, entry and seed flag
    * - read
      - E0
-     - ``nco_state`` A, ``nco_freq`` A and ``wptr_ram`` B read the entry
+     - ``nco_state`` A, ``nco_freq`` A and ``wptr_ram`` B read the entry, with the addresses driven from the V0 registers
    * - V1
      - E1
-     - capture registers take the three words, with the writer's or loop filter's write data where a write met the read
+     - capture registers take the three words, with the writer's or loop filter's write data where a write met the read at E0
    * - update
      - E1 to E2
      - NCO add, bits to send, fill, slip test, new read pointer and phase, store word addresses
    * - V2
      - E2
-     - ``nco_state`` B writes the new state; both store banks read; the visit record goes to the fill monitor and loop filter
+     - ``nco_state`` B writes the new state; both store banks read; the visit record and the beat to send are registered
    * - V3
      - E3
      - bank-local capture registers take the store words
@@ -218,12 +220,19 @@ for 84 cycles of each round.
      - bit selection into the output register, or a status beat when no data beat is due
 
 The next visit of the same DS3 reads at E3, one edge after the write, so it
-sees the new state without a bypass.
+sees the new state without a bypass. The slot counter runs from the core
+reset, and a slot is visited only when ``init_busy`` is low in the cycle
+before its V0 edge.
+
+A set type sets the entry's seed flag at the edge of the table write. A
+visit whose V0 edge comes after that edge sees the new type and the flag
+together, and the flag is cleared at its E0. If a set type and that clearing
+fall on one edge, the flag stays set, so the entry is seeded once more.
 
 The update for a visit, with ``f`` the fill from the captured pointers:
 
-* Seed pending for the entry: ``rp = 8 * wp``, phase 0, running 0, and the
-  seed flag is cleared. Nothing is sent.
+* Seed pending for the entry: ``rp = 8 * wp``, phase 0, running 0. Nothing
+  is sent.
 * Not running: when ``f`` has reached ``R / 2``, running becomes 1. Nothing is
   sent. The slot thus starts from a half-full store holding only bytes
   written after the seed.
@@ -233,43 +242,99 @@ The update for a visit, with ``f`` the fill from the captured pointers:
   mod R``, phase unchanged, nothing sent, and the visit record flags it.
   Otherwise the ``n`` bits from ``rp`` are sent and ``rp = (rp + n) mod R``.
 
+For a T1, an E1 or an idle slot the calendar uses only bits 4:0 of ``wp``
+and bits 7:0 of ``rp``, as the writer does, so pointers left in an entry by
+an earlier DS3 are harmless. A seeded T1 or E1 entry has ``rp`` bits 12:8 at
+0.
+
 The words read at V2 are the word that holds bit ``rp`` and the next word of
-the store, which hold every bit that can be sent. The read addresses depend
-only on the captured read pointer, and the calendar drives them during the
-cycle before E2, which is when the writer compares them with its pending
-write.
+the store, which hold every bit that can be sent. They are read only for a
+running entry that is not being seeded. The read addresses depend only on
+the captured read pointer, and the calendar drives them during the cycle
+before E2, which is when the writer compares them with its pending write.
+Where ``rp`` lies in the last word of a DS3 slot, the next word is word 0 of
+slot ``k + 3 * ((j + 1) mod 28)``. In the output stage the four bank words
+form a ring of 64 bits in which bit ``q`` of the store lies at ``q mod 64``,
+and the beat takes the ``n`` bits from ``rp mod 64``.
+
+The visit record carries the slot, its entry and type, the running bit after
+the update, the fill ``f``, an underflow flag, an overflow flag, and the
+frequency word and event count as read after the bypasses. For an idle slot
+running and both flags are 0, and the fill is computed as for a ring of 256
+bits.
 
 Fill monitor
 ------------
 
-The fill monitor keeps a slip and an overflow alarm for each entry, set by
-the visit records and cleared by a status capture. It also holds the status
-request from the decoder, captures the requested slot's visit record (fill,
-frequency word, running) with its type and alarms at the slot's next visit,
-and offers the seven status beats of the interface specification to the
-calendar's output stage one at a time.
+The fill monitor keeps a slip and an overflow alarm for each entry. Either
+kind of slip in a visit record sets the entry's slip alarm, and an overflow
+slip also sets its overflow alarm. The configuration error alarm is set by
+the decoder's error pulse.
+
+A status request from the decoder waits for a visit record of its slot, and
+while it waits a further request is refused. At that visit the monitor
+captures the slot number, the record's type, running bit, fill and frequency
+word, the entry's alarms, the FIFO overflow alarm and the configuration
+error alarm, and clears the entry's slip and overflow alarms and the
+configuration error alarm. A slip flagged by the captured visit itself, or a
+configuration error in the capture cycle, is reported and cleared with the
+rest.
+
+The report goes to the output stage as the seven status beats of the
+interface specification, one in each cycle that carries no data beat. A
+report that still has beats to send holds back the next capture, so a new
+request then waits for the first visit of its slot after the last beat. That
+is its next visit unless data beats have kept the previous report from
+finishing.
 
 Loop filter
 -----------
 
-The loop filter counts frames of 14,375 cycles. At the start of each frame it
-sweeps every slot once, slot ``(9 * i) mod 128`` for ``i`` = 0 to 127 (9 is
-coprime with 128). The job for slot ``s`` waits for the visit record of slot
-``s`` and runs only when the slot is T1 or E1, or is DS3 ``k`` with
-``s = k``, and the record says running. A job's computation, its
-``loop_ram`` read and its writes fit in the nine cycles until the next
-slot's visit, so the sweep takes about 1,160 cycles of the frame.
+The loop filter counts frames of 14,375 cycles from the core reset. At the
+start of each frame it sweeps every slot once, slot ``(9 * i) mod 128`` for
+``i`` = 0 to 127 (9 is coprime with 128). For other values of ``SLOTS`` the
+stride is the smallest number from 9 up that is coprime with ``SLOTS``. The
+job for slot ``s`` waits for the visit record of slot ``s``, which comes
+within one round because idle slots send records too, and runs only when the
+slot is T1 or E1, or is DS3 ``k`` with ``s = k``, and the record says
+running. The sweep takes about 1,160 cycles of the frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - work
+   * - R
+     - the visit record of slot ``s`` is registered by the calendar
+   * - R+1
+     - ``loop_ram`` reads the entry; the fill error ``f - R / 2`` is registered
+   * - R+2
+     - the ``loop_ram`` word is captured
+   * - R+3
+     - events added to ``LA``; ``kp``, ``ki`` and the leak rate taken from the configuration table
+   * - R+4
+     - leak applied to ``LA``
+   * - R+5
+     - error ``e`` and its two shifts
+   * - R+6
+     - new integrator
+   * - R+7
+     - new frequency word
+   * - R+8
+     - ``loop_ram`` and ``nco_freq`` B write the entry
+
+The next job's record comes at R+9 at the earliest, so jobs never overlap.
 
 With the record's fill ``f`` and event count ``ev``, and the entry's
 ``loop_ram`` word:
 
 * Baseline pending: last event count ``= ev``, pending cleared, nothing else
-  changes.
+  changes, and ``nco_freq`` is not written.
 * Otherwise, with signed arithmetic and arithmetic right shifts:
 
   - ``d = ev - last`` as a 6-bit signed number, and ``last = ev``;
   - leak accumulator ``LA += d * 2048`` (8 bits per event, 8 fraction bits),
-    held within 20-bit signed range;
+    saturated to -524,288 .. 524,287;
   - leak: ``LA`` moves toward 0 by ``2^leak`` without crossing it;
   - error ``e = f - R / 2 - (LA >>> 8)``;
   - ``E = e * 1024``;
@@ -282,9 +347,13 @@ the frequency rises. An event moves the fill by 8 bits and ``LA`` by the
 same amount, so the error is unchanged until the leak drains ``LA``.
 
 Seeding: a set type of T1, E1 or DS3 on entry ``e`` writes the type's nominal
-word to ``nco_freq`` and to the integrator, clears ``LA``, and sets baseline
-pending. The loop filter does this in a cycle with no job in flight and then
-acknowledges the decoder. The nominal word is
+word to ``nco_freq`` and to the integrator, clears ``LA`` and the last event
+count, and sets baseline pending. Both writes happen at one edge at which no
+job lies between its read and its writes, no job reads, and initialization
+is over. ``seed_ack`` is high for the cycle after that edge, at most nine
+cycles after the request rises. A job that read the entry before the seed
+has written it by then, and a later job reads the seeded word, so a job
+never overwrites a seed. The nominal word is
 ``round(rate * SLOTS * 2^18 / 115 MHz)``:
 
 .. list-table::

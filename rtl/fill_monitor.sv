@@ -62,11 +62,15 @@ module fill_monitor #(
   end
 
   // Alarms
-  // The visit that is captured reports its own slip, so its entry is
-  // cleared even when that visit slipped.
+  // Either kind of slip raises the slip alarm, and an overflow slip also
+  // raises the overflow alarm. The visit that is captured reports its own
+  // slip, so its entry is cleared even when that visit slipped.
+  logic             any_slip;
   logic [SLOTS-1:0] slip_alarm;
   logic [SLOTS-1:0] overflow_alarm;
   logic             config_alarm;
+
+  assign any_slip = visit_slip || visit_overflow;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -79,7 +83,7 @@ module fill_monitor #(
             slip_alarm[e] <= 1'b0;
             overflow_alarm[e] <= 1'b0;
           end else begin
-            slip_alarm[e] <= slip_alarm[e] || visit_slip;
+            slip_alarm[e] <= slip_alarm[e] || any_slip;
             overflow_alarm[e] <= overflow_alarm[e] || visit_overflow;
           end
         end
@@ -113,7 +117,7 @@ module fill_monitor #(
       report_slot <= visit_slot;
       report_flags <= {visit_type,
                        visit_running,
-                       slip_alarm[visit_entry] || visit_slip,
+                       slip_alarm[visit_entry] || any_slip,
                        overflow_alarm[visit_entry] || visit_overflow,
                        fifo_overflow,
                        config_alarm || config_error};
