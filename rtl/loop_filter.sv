@@ -1,8 +1,8 @@
 // Loop filter. Once per frame it sweeps the slots with a stride coprime with
 // SLOTS, so that each job's visit record arrives just as the previous job
 // has finished. A job reads the entry's loop_ram word, runs the leak and the
-// proportional-integral update through a seven-stage pipeline, and writes
-// loop_ram and nco_freq. Seeds and the initialization sweep use the same
+// proportional-integral update in seven steps, and writes loop_ram and
+// nco_freq. Seeds and the initialization sweep use the same
 // ports in cycles where no job holds an entry.
 module loop_filter #(
   parameter int SLOTS = 128
@@ -147,75 +147,71 @@ module loop_filter #(
     end
   end
 
-  // Job pipeline: fields carried by every stage
-  logic [7:1] stage_valid;
-  logic [6:0] stage_entry [1:7];
-  logic [5:0] stage_events [1:7];
-  logic [7:2] stage_pending;
+  // Job steps
+  // Jobs are at least nine cycles apart, so one set of registers holds the
+  // job and is updated in place, one step per cycle.
+  logic [7:1] step;
+  logic       job_busy;
+
+  assign job_busy = step != 7'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid <= '0;
-      stage_pending <= '0;
-      for (int i = 1; i <= 7; i++) begin
-        stage_entry[i] <= 7'd0;
-        stage_events[i] <= 6'd0;
-      end
+      step <= '0;
     end else begin
-      stage_valid <= {stage_valid[6:1], job_start};
-      stage_pending <= {stage_pending[6:2], loop_read_data[46]};
-      stage_entry[1] <= job_slot;
-      stage_events[1] <= visit_events;
-      for (int i = 2; i <= 7; i++) begin
-        stage_entry[i] <= stage_entry[i-1];
-        stage_events[i] <= stage_events[i-1];
-      end
+      step <= {step[6:1], job_start};
     end
   end
 
-  // Stage 1: fill error, while loop_ram reads the entry
+  // Step 1: the record, while loop_ram reads the entry
+  logic [6:0]         job_entry;
+  logic [5:0]         job_events;
   logic signed [13:0] job_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      job_entry <= 7'd0;
+      job_events <= 6'd0;
       job_error <= 14'sd0;
-    end else begin
+    end else if (job_start) begin
+      job_entry <= job_slot;
+      job_events <= visit_events;
       job_error <= signed'({1'b0, visit_fill}) - ((visit_type == TYPE_DS3) ? 14'sd3584 : 14'sd128);
     end
   end
 
-  // Stage 2: loop_ram word
+  // Step 2: the loop_ram word
   logic [19:0]        word_integrator;
   logic signed [19:0] word_leak;
-  logic [5:0]         word_last;
-  logic signed [13:0] word_error;
+  logic [5:0]         last_events;
+  logic               pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_integrator <= 20'd0;
       word_leak <= 20'sd0;
-      word_last <= 6'd0;
-      word_error <= 14'sd0;
-    end else begin
+      last_events <= 6'd0;
+      pending <= 1'b0;
+    end else if (step[1]) begin
       word_integrator <= loop_read_data[19:0];
       word_leak <= signed'(loop_read_data[39:20]);
-      word_last <= loop_read_data[45:40];
-      word_error <= job_error;
+      last_events <= loop_read_data[45:40];
+      pending <= loop_read_data[46];
     end
   end
 
-  // Stage 3: events into the leak accumulator, gains looked up
+  // Step 3: events into the leak accumulator
+  logic [19:0]        integrator;
+  logic signed [19:0] leak_acc;
   logic signed [5:0]  event_step;
   logic signed [20:0] leak_sum;
   logic signed [19:0] leak_added;
 
-  assign event_step = signed'(stage_events[2] - word_last);
+  assign event_step = signed'(job_events - last_events);
   assign leak_sum = 21'(word_leak) + 21'(signed'({event_step, 11'd0}));
 
   always_comb begin
-    if (stage_pending[2]) begin
-      leak_added = word_leak;
-    end else if (leak_sum > 21'sd524287) begin
+    if (leak_sum > 21'sd524287) begin
       leak_added = 20'sh7ffff;
     end else if (leak_sum < -21'sd524288) begin
       leak_added = 20'sh80000;
@@ -224,106 +220,34 @@ module loop_filter #(
     end
   end
 
-  logic [19:0]        summed_integrator;
-  logic signed [19:0] summed_leak;
-  logic signed [13:0] summed_error;
-  logic [3:0]         summed_leak_rate;
-  logic [3:0]         summed_kp;
-  logic [3:0]         summed_ki;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      summed_integrator <= 20'd0;
-      summed_leak <= 20'sd0;
-      summed_error <= 14'sd0;
-      summed_leak_rate <= 4'd0;
-      summed_kp <= 4'd0;
-      summed_ki <= 4'd0;
-    end else begin
-      summed_integrator <= word_integrator;
-      summed_leak <= leak_added;
-      summed_error <= word_error;
-      summed_leak_rate <= slot_leak[stage_entry[2]];
-      summed_kp <= slot_kp[stage_entry[2]];
-      summed_ki <= slot_ki[stage_entry[2]];
-    end
-  end
-
-  // Stage 4: leak by 2^leak toward zero, never past it
+  // Step 4: leak by 2^leak toward zero, never past it
+  logic [3:0]         leak_rate;
   logic signed [20:0] leak_toward_zero;
   logic signed [19:0] leak_drained;
 
-  assign leak_toward_zero = summed_leak[19] ? 21'(summed_leak) + 21'(21'd1 << summed_leak_rate)
-                                            : 21'(summed_leak) - 21'(21'd1 << summed_leak_rate);
+  assign leak_toward_zero = leak_acc[19] ? 21'(leak_acc) + 21'(21'd1 << leak_rate)
+                                         : 21'(leak_acc) - 21'(21'd1 << leak_rate);
+  assign leak_drained = (leak_toward_zero[20] != leak_acc[19]) ? 20'sd0 : 20'(leak_toward_zero);
 
-  always_comb begin
-    if (stage_pending[3]) begin
-      leak_drained = summed_leak;
-    end else if (leak_toward_zero[20] != summed_leak[19]) begin
-      leak_drained = 20'sd0;
-    end else begin
-      leak_drained = 20'(leak_toward_zero);
-    end
-  end
-
-  logic [19:0]        leaked_integrator;
-  logic signed [19:0] leaked_leak;
-  logic signed [13:0] leaked_error;
-  logic [3:0]         leaked_kp;
-  logic [3:0]         leaked_ki;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      leaked_integrator <= 20'd0;
-      leaked_leak <= 20'sd0;
-      leaked_error <= 14'sd0;
-      leaked_kp <= 4'd0;
-      leaked_ki <= 4'd0;
-    end else begin
-      leaked_integrator <= summed_integrator;
-      leaked_leak <= leak_drained;
-      leaked_error <= summed_error;
-      leaked_kp <= summed_kp;
-      leaked_ki <= summed_ki;
-    end
-  end
-
-  // Stage 5: error and its two shifts
+  // Step 5: error and its two shifts
+  logic [3:0]         kp;
+  logic [3:0]         ki;
   logic signed [13:0] error;
   logic signed [23:0] error_scaled;
 
-  assign error = leaked_error - 14'(leaked_leak >>> 8);
+  assign error = job_error - 14'(leak_acc >>> 8);
   assign error_scaled = {error, 10'd0};
 
-  logic [19:0]        scaled_integrator;
-  logic signed [19:0] scaled_leak;
+  // Step 6: integrator
   logic signed [23:0] scaled_integral;
   logic signed [23:0] scaled_proportional;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      scaled_integrator <= 20'd0;
-      scaled_leak <= 20'sd0;
-      scaled_integral <= 24'sd0;
-      scaled_proportional <= 24'sd0;
-    end else begin
-      scaled_integrator <= leaked_integrator;
-      scaled_leak <= leaked_leak;
-      scaled_integral <= error_scaled >>> leaked_ki;
-      scaled_proportional <= error_scaled >>> leaked_kp;
-    end
-  end
-
-  // Stage 6: integrator
   logic signed [24:0] integral_sum;
   logic [19:0]        integral_next;
 
-  assign integral_sum = signed'({5'd0, scaled_integrator}) + 25'(scaled_integral);
+  assign integral_sum = signed'({5'd0, word_integrator}) + 25'(scaled_integral);
 
   always_comb begin
-    if (stage_pending[5]) begin
-      integral_next = scaled_integrator;
-    end else if (integral_sum < 25'sd0) begin
+    if (integral_sum < 25'sd0) begin
       integral_next = 20'd0;
     end else if (integral_sum > 25'(FREQ_MAX)) begin
       integral_next = FREQ_MAX;
@@ -332,27 +256,12 @@ module loop_filter #(
     end
   end
 
-  logic [19:0]        integrated_integrator;
-  logic signed [19:0] integrated_leak;
-  logic signed [23:0] integrated_proportional;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      integrated_integrator <= 20'd0;
-      integrated_leak <= 20'sd0;
-      integrated_proportional <= 24'sd0;
-    end else begin
-      integrated_integrator <= integral_next;
-      integrated_leak <= scaled_leak;
-      integrated_proportional <= scaled_proportional;
-    end
-  end
-
-  // Stage 7: frequency word
+  // Step 7: frequency word
   logic signed [24:0] freq_sum;
   logic [19:0]        freq_next;
+  logic [19:0]        freq;
 
-  assign freq_sum = signed'({5'd0, integrated_integrator}) + 25'(integrated_proportional);
+  assign freq_sum = signed'({5'd0, integrator}) + 25'(scaled_proportional);
 
   always_comb begin
     if (freq_sum < 25'sd0) begin
@@ -364,36 +273,52 @@ module loop_filter #(
     end
   end
 
-  logic [19:0]        result_integrator;
-  logic signed [19:0] result_leak;
-  logic [19:0]        result_freq;
-
+  // Job registers
+  // A baseline job only takes the event count, so its arithmetic steps
+  // leave the word as read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_integrator <= 20'd0;
-      result_leak <= 20'sd0;
-      result_freq <= 20'd0;
+      integrator <= 20'd0;
+      leak_acc <= 20'sd0;
+      leak_rate <= 4'd0;
+      kp <= 4'd0;
+      ki <= 4'd0;
+      scaled_integral <= 24'sd0;
+      scaled_proportional <= 24'sd0;
+      freq <= 20'd0;
     end else begin
-      result_integrator <= integrated_integrator;
-      result_leak <= integrated_leak;
-      result_freq <= freq_next;
+      if (step[2]) begin
+        leak_rate <= slot_leak[job_entry];
+        kp <= slot_kp[job_entry];
+        ki <= slot_ki[job_entry];
+        leak_acc <= pending ? word_leak : leak_added;
+      end
+      if (step[3] && !pending) begin
+        leak_acc <= leak_drained;
+      end
+      if (step[4]) begin
+        scaled_integral <= error_scaled >>> ki;
+        scaled_proportional <= error_scaled >>> kp;
+      end
+      if (step[5]) begin
+        integrator <= pending ? word_integrator : integral_next;
+      end
+      if (step[6]) begin
+        freq <= freq_next;
+      end
     end
   end
 
   logic result_valid;
-  logic result_pending;
 
-  assign result_valid = stage_valid[7];
-  assign result_pending = stage_pending[7];
+  assign result_valid = step[7];
 
   // Seeding
   logic        init_write;
-  logic        job_busy;
   logic        seed_write;
   logic [19:0] seed_word;
 
   assign init_write = init_busy && !init_addr[8];
-  assign job_busy = stage_valid != 7'd0;
   assign seed_write = seed_request && !seed_ack && !init_busy && !job_start && !job_busy;
 
   always_comb begin
@@ -421,7 +346,7 @@ module loop_filter #(
     if (job_start) begin
       loop_addr = {1'b0, job_slot};
     end else if (result_valid) begin
-      loop_addr = {1'b0, stage_entry[7]};
+      loop_addr = {1'b0, job_entry};
     end else if (seed_write) begin
       loop_addr = {1'b0, seed_entry};
     end else begin
@@ -431,7 +356,7 @@ module loop_filter #(
 
   always_comb begin
     if (result_valid) begin
-      loop_write_data = {17'd0, 1'b0, stage_events[7], result_leak, result_integrator};
+      loop_write_data = {17'd0, 1'b0, job_events, leak_acc, integrator};
     end else if (seed_write) begin
       loop_write_data = {17'd0, 1'b1, 6'd0, 20'd0, seed_word};
     end else begin
@@ -440,12 +365,12 @@ module loop_filter #(
   end
 
   // nco_freq port B
-  assign freq_write = (result_valid && !result_pending) || seed_write || init_write;
+  assign freq_write = (result_valid && !pending) || seed_write || init_write;
 
   always_comb begin
     if (result_valid) begin
-      freq_write_addr = {1'b0, stage_entry[7]};
-      freq_write_data = {12'd0, result_freq};
+      freq_write_addr = {1'b0, job_entry};
+      freq_write_data = {12'd0, freq};
     end else if (seed_write) begin
       freq_write_addr = {1'b0, seed_entry};
       freq_write_data = {12'd0, seed_word};
@@ -460,6 +385,6 @@ module loop_filter #(
     else $error("loop_filter: job for slot %0d started while another is in flight", job_slot);
 
   assert property (@(posedge clk) !(result_valid && (init_busy || seed_write)))
-    else $error("loop_filter: loop_ram write of entry %0d met another write", stage_entry[7]);
+    else $error("loop_filter: loop_ram write of entry %0d met another write", job_entry);
 
 endmodule
