@@ -1,0 +1,932 @@
+// Runs, selected by +test=NAME
+
+function automatic void check_model();
+  for (int kind = 1; kind < 4; kind++)
+    if (nominal_word(2'(kind)) != nominal_word_table(2'(kind)))
+      fail($sformatf("model: nominal word of %s computes to %0d, table says %0d", type_name(2'(kind)),
+                     nominal_word(2'(kind)), nominal_word_table(2'(kind))));
+endfunction
+
+function automatic void summary();
+  int broken;
+  broken = 0;
+  foreach (all_tribs[i])
+    if (all_tribs[i].state == RX_BROKEN)
+      broken++;
+  note($sformatf("%0d tributaries, %0d data beats and %0d configuration bytes sent, %0d packets applied, %0d refused, %0d status reports",
+                 all_tribs.size(), data_beats_sent, cfg_beats_sent, applied_packets, refused_packets, report_count));
+  if (failures == 0 && broken == 0) begin
+    $display("BENCH PASS");
+  end else begin
+    $display("BENCH FAIL %0d failures, %0d tributaries broken", failures, broken);
+  end
+endfunction
+
+function automatic void fill_range(int first, int last, int step, ref int tags[$]);
+  for (int tag = first; tag <= last; tag += step)
+    tags.push_back(tag);
+endfunction
+
+function automatic int max_visit_interval(trib group[$]);
+  int longest;
+  longest = 0;
+  foreach (group[i])
+    if (group[i].kind != TYPE_DS3 && group[i].max_interval > longest)
+      longest = group[i].max_interval;
+  return longest;
+endfunction
+
+function automatic longint three_bit_count(trib group[$]);
+  longint total;
+  total = 0;
+  foreach (group[i])
+    total += group[i].three_bit_beats;
+  return total;
+endfunction
+
+task automatic expect_status(int slot, bit [1:0] kind, string what);
+  status_t status;
+  request_status(slot, status);
+  if (status.kind != kind)
+    fail($sformatf("%s: slot %0d reports type %0d, expected %0d", what, slot, status.kind, kind));
+endtask
+
+// Sustained workload: 84 T1, then 63 E1, then three DS3
+task automatic test_workload();
+  trib t1[$];
+  trib e1[$];
+  trib ds3[$];
+  trib everything[$];
+  real start_ns;
+  int longest;
+
+  boot(500.0);
+  fill_range(84, 127, 1, junk_tags);
+  junk_percent = 20;
+
+  for (int s = 0; s < 84; s++)
+    t1.push_back(start_trib(s, TYPE_T1, random_ppm(32.0)));
+  flush_cfg();
+  wait_locked(t1, 250.0, "T1 phase");
+  set_band(t1, 40);
+  mark_window(t1);
+  start_ns = $realtime;
+  status_sweep(t1, 1.0);
+  wait_us(375.0 - ($realtime - start_ns) / 1000.0);
+  report_rates(t1, "t1", $realtime - start_ns);
+  set_band(t1, 0);
+
+  junk_tags.delete();
+  fill_range(63, 127, 1, junk_tags);
+  for (int s = 0; s < 63; s++)
+    e1.push_back(start_trib(s, TYPE_E1, random_ppm(50.0)));
+  for (int s = 63; s < 84; s++)
+    set_idle(s);
+  flush_cfg();
+  wait_locked(e1, 250.0, "E1 phase");
+  set_band(e1, 40);
+  mark_window(e1);
+  start_ns = $realtime;
+  status_sweep(e1, 1.5);
+  wait_us(375.0 - ($realtime - start_ns) / 1000.0);
+  report_rates(e1, "e1", $realtime - start_ns);
+  set_band(e1, 0);
+
+  junk_tags.delete();
+  fill_range(3, 127, 1, junk_tags);
+  for (int k = 0; k < 3; k++)
+    ds3.push_back(start_trib(k, TYPE_DS3, random_ppm(20.0)));
+  flush_cfg();
+  wait_locked(ds3, 250.0, "DS3 phase");
+  set_band(ds3, 400);
+  mark_window(ds3);
+  start_ns = $realtime;
+  for (int s = 0; s < 84; s += 4) begin
+    status_t status;
+    request_status(s, status);
+    wait_us(8.0);
+  end
+  wait_us(375.0 - ($realtime - start_ns) / 1000.0);
+  report_rates(ds3, "ds3", $realtime - start_ns);
+
+  foreach (t1[i])
+    everything.push_back(t1[i]);
+  foreach (e1[i])
+    everything.push_back(e1[i]);
+  longest = max_visit_interval(everything);
+  $display("FIGURE visit_cycles %0d", longest);
+  $display("FIGURE three_bit_beats %0d", three_bit_count(e1));
+  $display("FIGURE slips %0d", slip_total);
+  if (longest == 0 || longest > SLOTS)
+    fail($sformatf("longest interval between data beats of a T1 or E1 is %0d cycles", longest));
+  if (three_bit_count(e1) == 0)
+    fail("no 3-bit beat in the E1 phase");
+  if (slip_total != 0)
+    fail($sformatf("%0d slips in the workload", slip_total));
+endtask
+
+// Justification events on a T1, an E1 and a DS3
+task automatic test_justification();
+  trib group[$];
+  trib t1;
+  trib e1;
+  trib ds3;
+
+  boot(300.0);
+  fill_range(84, 127, 1, junk_tags);
+  junk_percent = 10;
+  t1 = start_trib(0, TYPE_T1, 12.0, 8, 14, 10);
+  e1 = start_trib(2, TYPE_E1, -30.0, 8, 14, 10);
+  ds3 = start_trib(1, TYPE_DS3, 9.0, 8, 14, 10);
+  group = '{t1, e1, ds3};
+  for (int s = 3; s < 30; s += 3) begin
+    group.push_back(start_trib(s, TYPE_T1, random_ppm(32.0)));
+    group.push_back(start_trib(s + 2, TYPE_E1, random_ppm(50.0)));
+  end
+  flush_cfg();
+  wait_locked(group, 250.0, "start");
+  status_sweep('{t1, e1, ds3}, 2.0);
+  wait_us(130.0);
+  status_sweep('{t1, e1, ds3}, 2.0);
+
+  // Positive justification, no byte
+  repeat (8) begin
+    t1.just_queue.push_back(-1);
+    e1.just_queue.push_back(-1);
+  end
+  repeat (24)
+    ds3.just_queue.push_back(-1);
+  repeat (4) begin
+    wait_us(125.0);
+    status_sweep('{t1, e1, ds3}, 2.0);
+  end
+
+  // Negative justification, with a byte
+  repeat (8) begin
+    t1.just_queue.push_back(1);
+    e1.just_queue.push_back(1);
+  end
+  repeat (24)
+    ds3.just_queue.push_back(1);
+  repeat (4) begin
+    wait_us(125.0);
+    status_sweep('{t1, e1, ds3}, 2.0);
+  end
+
+  // Both flags with a byte count as no event
+  repeat (4) begin
+    t1.just_queue.push_back(0);
+    e1.just_queue.push_back(0);
+    ds3.just_queue.push_back(0);
+  end
+  wait_us(130.0);
+  status_sweep('{t1, e1, ds3}, 2.0);
+  if (t1.event_cycle.size() != 16 || ds3.event_cycle.size() != 48)
+    fail("justification requests not all sent");
+endtask
+
+// A T1 and a DS3 held near empty, so that the writer and the calendar meet on one store word
+task automatic test_low_fill();
+  trib group[$];
+  trib t1;
+  trib ds3;
+  int lowest;
+  int highest;
+  int ds3_lowest;
+  int ds3_highest;
+
+  boot(300.0);
+  fill_range(84, 127, 1, junk_tags);
+  junk_percent = 10;
+  t1 = start_trib(7, TYPE_T1, 0.0, 15, 15, 0);
+  ds3 = start_trib(0, TYPE_DS3, 0.0, 15, 15, 0);
+  group = '{t1, ds3};
+  for (int s = 1; s < 60; s += 3)
+    if (s != 7)
+      group.push_back(start_trib(s, TYPE_T1, random_ppm(32.0)));
+  flush_cfg();
+  wait_locked(group, 250.0, "start");
+
+  t1.mode = SEND_TRICKLE;
+  t1.trickle_level = 2;
+  ds3.mode = SEND_TRICKLE;
+  if (!$value$plusargs("ds3_level=%d", ds3.trickle_level))
+    ds3.trickle_level = 24;
+  lowest = 1 << 30;
+  highest = 0;
+  ds3_lowest = 1 << 30;
+  ds3_highest = 0;
+  for (int i = 0; i < 40; i++) begin
+    status_t status;
+    wait_us(10.0);
+    if (i >= 12) begin
+      request_status(i % 2 == 0 ? 7 : 0, status);
+      if (i % 2 == 0) begin
+        if (status.fill > 16)
+          fail($sformatf("T1 fill %0d bits while held near empty", status.fill));
+        if (status.fill < lowest)
+          lowest = status.fill;
+        if (status.fill > highest)
+          highest = status.fill;
+      end else begin
+        if (status.fill < ds3_lowest)
+          ds3_lowest = status.fill;
+        if (status.fill > ds3_highest)
+          ds3_highest = status.fill;
+      end
+    end
+  end
+  $display("FIGURE low_fill_ds3_min %0d", ds3_lowest);
+  $display("FIGURE low_fill_ds3_max %0d", ds3_highest);
+  $display("FIGURE low_fill_t1_min %0d", lowest);
+  $display("FIGURE low_fill_t1_max %0d", highest);
+
+  // Refill to the centre before the rate schedule resumes
+  t1.mode = SEND_RATE;
+  t1.rebase($realtime);
+  t1.due_base += t1.ring / 16;
+  wait_us(10.0);
+  ds3.mode = SEND_RATE;
+  ds3.rebase($realtime);
+  ds3.due_base += ds3.ring / 16;
+  wait_us(60.0);
+endtask
+
+// Packet framing, refusals and the effect of every accepted kind
+task automatic test_config();
+  trib group[$];
+  trib t1;
+  trib e1;
+  trib ds3;
+  packet_t packet;
+  status_t status;
+  beat_t beat;
+
+  boot(300.0);
+  fill_range(84, 99, 1, junk_tags);
+  fill_range(101, 127, 1, junk_tags);
+  junk_percent = 10;
+
+  // Accepted set type on a tag above 83
+  t1 = start_trib(9, TYPE_T1, 20.0);
+  e1 = start_trib(100, TYPE_E1, -40.0);
+  group = '{t1, e1};
+  flush_cfg();
+  expect_status(100, TYPE_E1, "E1 on slot 100");
+  expect_status(9, TYPE_T1, "T1 on slot 9");
+
+  // No index 0: ignored
+  packet = set_type_packet(20, TYPE_T1, 8, 14, 8);
+  for (int i = 1; i < 4; i++) begin
+    beat = NO_BEAT;
+    beat.valid = 1'b1;
+    beat.cfg = 1'b1;
+    beat.tag = packet.tag[i];
+    beat.data = packet.data[i];
+    cfg_queue.push_back(beat);
+  end
+  flush_cfg();
+  expect_status(20, TYPE_IDLE, "packet without index 0");
+
+  // An unexpected index ends a packet
+  packet = set_type_packet(21, TYPE_T1, 8, 14, 8);
+  packet.tag[2] = 7'd3;
+  queue_packet(packet);
+  queue_packet(set_type_packet(22, TYPE_T1, 8, 14, 8));
+  flush_cfg();
+  expect_status(21, TYPE_IDLE, "packet ended by an unexpected index");
+  expect_status(22, TYPE_T1, "packet after an ended one");
+
+  // Index 0 starts a new packet
+  packet = set_type_packet(23, TYPE_T1, 8, 14, 8);
+  for (int i = 0; i < 2; i++) begin
+    beat = NO_BEAT;
+    beat.valid = 1'b1;
+    beat.cfg = 1'b1;
+    beat.tag = packet.tag[i];
+    beat.data = packet.data[i];
+    cfg_queue.push_back(beat);
+  end
+  queue_packet(set_type_packet(24, TYPE_E1, 8, 14, 8));
+  flush_cfg();
+  expect_status(23, TYPE_IDLE, "packet restarted by index 0");
+  expect_status(24, TYPE_E1, "packet that restarted another");
+
+  // Bad check byte
+  packet = set_type_packet(25, TYPE_T1, 8, 14, 8);
+  packet.data[3] ^= 8'h10;
+  queue_packet(packet);
+  flush_cfg();
+  expect_status(25, TYPE_IDLE, "bad check byte");
+  expect_status(25, TYPE_IDLE, "alarm cleared by the report");
+
+  // dmp_tag[6:2] not 0, on byte 2 and on byte 0
+  packet = set_type_packet(26, TYPE_T1, 8, 14, 8);
+  packet.tag[2] = 7'b0000110;
+  queue_packet(packet);
+  flush_cfg();
+  expect_status(26, TYPE_IDLE, "tag bits 6:2 set on byte 2");
+  packet = set_type_packet(27, TYPE_T1, 8, 14, 8);
+  packet.tag[0] = 7'b1000000;
+  queue_packet(packet);
+  flush_cfg();
+  expect_status(27, TYPE_IDLE, "tag bits 6:2 set on byte 0");
+
+  // Byte 1 bit 7
+  packet = set_type_packet(28, TYPE_T1, 8, 14, 8);
+  packet.data[1] = 8'h80 | 8'd28;
+  packet.data[3] = check_byte(packet.data[0], packet.data[1], packet.data[2]);
+  queue_packet(packet);
+  flush_cfg();
+  expect_status(28, TYPE_IDLE, "byte 1 bit 7 set");
+
+  // Reserved opcode
+  queue_packet(make_packet(OP_RESERVED, TYPE_T1, 4'd8, 8'd29, 4'd8, 4'd14));
+  flush_cfg();
+  expect_status(29, TYPE_IDLE, "reserved opcode");
+
+  // Justification flags on configuration bytes are ignored, and dmp_cfg without dmp_valid is no beat
+  packet = set_type_packet(30, TYPE_T1, 8, 14, 8);
+  for (int i = 0; i < 4; i++) begin
+    beat = NO_BEAT;
+    beat.valid = 1'b1;
+    beat.cfg = 1'b1;
+    beat.pjust = i % 2 == 0;
+    beat.njust = i > 1;
+    beat.tag = packet.tag[i];
+    beat.data = packet.data[i];
+    cfg_queue.push_back(beat);
+    beat = NO_BEAT;
+    beat.cfg = 1'b1;
+    beat.tag = 7'd0;
+    beat.data = 8'h5A;
+    cfg_queue.push_back(beat);
+  end
+  flush_cfg();
+  expect_status(30, TYPE_T1, "flags on configuration bytes");
+
+  // DS3 rules
+  queue_packet(set_type_packet(3, TYPE_DS3, 8, 14, 8));
+  flush_cfg();
+  expect_status(3, TYPE_IDLE, "DS3 on slot 3");
+  ds3 = start_trib(1, TYPE_DS3, 15.0);
+  group.push_back(ds3);
+  flush_cfg();
+  expect_status(1, TYPE_DS3, "DS3 1");
+  expect_status(82, TYPE_DS3, "DS3 1 on its last slot");
+  queue_packet(set_type_packet(7, TYPE_T1, 8, 14, 8));
+  flush_cfg();
+  expect_status(7, TYPE_DS3, "T1 on a DS3 slot");
+  for (int j = 1; j < DS3_SLOTS; j += 9)
+    junk_tags.push_back(ds3_slot(1, j));
+
+  // Set gains on an idle slot
+  queue_packet(set_gains_packet(50, 4, 4, 4));
+  flush_cfg();
+  expect_status(50, TYPE_IDLE, "set gains on an idle slot");
+
+  wait_locked(group, 250.0, "configured tributaries");
+
+  // Set gains on DS3 k at slot k
+  queue_packet(set_gains_packet(1, 8, 14, 9));
+  flush_cfg();
+  expect_status(1, TYPE_DS3, "set gains on DS3 1");
+
+  // Set gains on a T1: a proportional shift of 0 and the fastest leak make the frequency word jump
+  repeat (5)
+    t1.just_queue.push_back(1);
+  wait_us(20.0);
+  queue_packet(set_gains_packet(9, 0, 15, 15));
+  flush_cfg();
+  wait_us(2.0 * FRAME_CYCLES * CORE_PERIOD_NS / 1000.0);
+  request_status(9, status);
+  if (status.freq - nominal_word(TYPE_T1) < 5000)
+    fail($sformatf("set gains on T1 slot 9: frequency word %0d, expected well above %0d", status.freq,
+                   nominal_word(TYPE_T1)));
+  queue_packet(set_gains_packet(9, 8, 14, 8));
+  flush_cfg();
+
+  // A status request while another waits is refused
+  double_status_request();
+
+  // Idle on a member slot returns the whole DS3 to idle
+  set_idle(4);
+  flush_cfg();
+  wait_us(5.0);
+  expect_status(1, TYPE_IDLE, "DS3 1 after idle on slot 4");
+  expect_status(40, TYPE_IDLE, "DS3 1 slot 40 after idle on slot 4");
+
+  // Idle on a T1
+  set_idle(100);
+  flush_cfg();
+  wait_us(5.0);
+  expect_status(100, TYPE_IDLE, "E1 on slot 100 set idle");
+  wait_us(30.0);
+endtask
+
+// Two status requests four line cycles apart, the first waiting about 100 cycles for its slot
+task automatic double_status_request();
+  longint capture_edge;
+  longint capture_cycle;
+  int slot;
+  int count;
+  packet_t first;
+  packet_t second;
+  beat_t beat;
+  if (calendar_ref < 0) begin
+    fail("no calendar reference for the double status request");
+    return;
+  end
+  wait (!request_active);
+  line_hold = 1'b1;
+  @(posedge clk_line);
+  #1.0;
+  capture_edge = line_edge + 3;
+  capture_cycle = core_cycle + longint'(real'(capture_edge + 3 - line_edge) * LINE_PERIOD_NS / CORE_PERIOD_NS);
+  slot = int'((capture_cycle + 100 - calendar_ref) % SLOTS);
+  if (slot < 0)
+    slot += SLOTS;
+  first = status_packet(slot);
+  second = status_packet((slot + 64) % SLOTS);
+  for (int i = 0; i < 4; i++) begin
+    beat = NO_BEAT;
+    beat.valid = 1'b1;
+    beat.cfg = 1'b1;
+    beat.tag = first.tag[i];
+    beat.data = first.data[i];
+    directed[capture_edge + i] = beat;
+    beat.data = second.data[i];
+    directed[capture_edge + 4 + i] = beat;
+  end
+  count = report_count;
+  wait (line_edge == capture_edge + 8);
+  line_hold = 1'b0;
+  wait_cycles(1500);
+  if (report_count != count + 1)
+    fail($sformatf("double status request gave %0d reports, expected 1", report_count - count));
+  else if (last_report.slot != slot || !last_report.config_error)
+    fail($sformatf("double status request: report of slot %0d with configuration error %0b, expected slot %0d with 1",
+                   last_report.slot, last_report.config_error, slot));
+endtask
+
+// Seeding: 63 E1 at +50 ppm, then three DS3 at -20 ppm, then a live T1 changed to E1
+task automatic test_seed();
+  trib e1[$];
+  trib ds3[$];
+  trib t1[$];
+  trib changed[$];
+
+  boot(400.0);
+  fill_range(84, 127, 1, junk_tags);
+  junk_percent = 10;
+  for (int s = 0; s < 63; s++)
+    e1.push_back(start_trib(s, TYPE_E1, 50.0));
+  flush_cfg();
+  wait_locked(e1, 200.0, "63 E1");
+  for (int s = 0; s < 63; s += 5) begin
+    status_t status;
+    request_status(s, status);
+  end
+  wait_us(130.0);
+  for (int s = 1; s < 63; s += 7) begin
+    status_t status;
+    request_status(s, status);
+  end
+
+  for (int k = 0; k < 3; k++)
+    ds3.push_back(start_trib(k, TYPE_DS3, -20.0));
+  flush_cfg();
+  wait_locked(ds3, 200.0, "three DS3");
+  for (int s = 0; s < 84; s += 13) begin
+    status_t status;
+    request_status(s, status);
+  end
+  wait_us(130.0);
+  status_sweep(ds3, 2.0);
+
+  set_idle(0);
+  flush_cfg();
+  t1.push_back(start_trib(3, TYPE_T1, -25.0));
+  t1.push_back(start_trib(6, TYPE_T1, 25.0));
+  flush_cfg();
+  wait_locked(t1, 200.0, "T1 on slots 3 and 6");
+  status_sweep(t1, 2.0);
+  wait_us(20.0);
+  changed.push_back(start_trib(3, TYPE_E1, 45.0));
+  flush_cfg();
+  expect_status(3, TYPE_E1, "T1 changed to E1");
+  wait_locked(changed, 200.0, "E1 on slot 3");
+  status_sweep(changed, 2.0);
+  wait_us(130.0);
+  status_sweep(changed, 2.0);
+  status_sweep(t1, 2.0);
+  if (slip_total != 0)
+    fail($sformatf("%0d slips after seeding", slip_total));
+endtask
+
+// Core reset alone under a full-rate stream
+task automatic test_core_reset();
+  trib t1[$];
+  trib again[$];
+  packet_t packet;
+  status_t status;
+
+  boot(300.0);
+  fill_range(84, 127, 1, junk_tags);
+  junk_percent = 20;
+  for (int s = 0; s < 84; s++)
+    t1.push_back(start_trib(s, TYPE_T1, random_ppm(32.0)));
+  flush_cfg();
+  wait_locked(t1, 250.0, "T1 before the reset");
+  wait_us(20.0);
+
+  // A packet cut by the reset: bytes 0 and 1 before it
+  packet = set_type_packet(43, TYPE_T1, 8, 14, 8);
+  for (int i = 0; i < 2; i++) begin
+    beat_t beat;
+    beat = NO_BEAT;
+    beat.valid = 1'b1;
+    beat.cfg = 1'b1;
+    beat.tag = packet.tag[i];
+    beat.data = packet.data[i];
+    cfg_queue.push_back(beat);
+  end
+  flush_cfg();
+  wait_us(1.3);
+
+  // Reset in mid-traffic, the input keeps coming at full rate
+  core_reset_fall();
+  junk_tags.delete();
+  fill_range(0, 127, 1, junk_tags);
+  junk_percent = 100;
+  wait_us(1.0);
+  core_reset_rise();
+
+  // Complete packets during initialization are dropped
+  wait_us(1.0);
+  queue_packet(set_type_packet(40, TYPE_T1, 8, 14, 8));
+  send_now();
+  wait_us(2.0);
+  queue_packet(set_type_packet(41, TYPE_T1, 8, 14, 8));
+  send_now();
+
+  // From 5 us after the rise input is accepted, and a packet starts in the first cycle
+  junk_tags.delete();
+  fill_range(84, 127, 1, junk_tags);
+  junk_percent = 20;
+  wait_until_ready_from_rise(5.0);
+  again.push_back(start_trib(42, TYPE_T1, 10.0));
+  for (int i = 2; i < 4; i++) begin
+    beat_t beat;
+    beat = NO_BEAT;
+    beat.valid = 1'b1;
+    beat.cfg = 1'b1;
+    beat.tag = packet.tag[i];
+    beat.data = packet.data[i];
+    cfg_queue.push_back(beat);
+  end
+  flush_cfg();
+  expect_status(42, TYPE_T1, "packet in the first accepted cycle");
+  expect_status(40, TYPE_IDLE, "packet during initialization");
+  expect_status(41, TYPE_IDLE, "packet during initialization");
+  expect_status(43, TYPE_IDLE, "packet cut by the core reset");
+  expect_status(0, TYPE_IDLE, "T1 slot 0 after the core reset");
+  expect_status(83, TYPE_IDLE, "T1 slot 83 after the core reset");
+  expect_status(127, TYPE_IDLE, "slot 127 after the core reset");
+
+  for (int s = 0; s < 84; s += 3)
+    if (s != 42)
+      again.push_back(start_trib(s, TYPE_T1, random_ppm(32.0)));
+  flush_cfg();
+  wait_locked(again, 250.0, "T1 after the core reset");
+  status_sweep(again, 1.0);
+  wait_us(20.0);
+endtask
+
+// Send queued configuration bytes whatever the bench expects of acceptance
+task automatic send_now();
+  int guard;
+  guard = 0;
+  while (cfg_queue.size() > 0 && guard < 100) begin
+    beat_t beat;
+    @(posedge clk_line);
+    #1.0;
+    beat = cfg_queue.pop_front();
+    directed[line_edge + 2] = beat;
+    guard++;
+  end
+endtask
+
+task automatic wait_until_ready_from_rise(real us);
+  while ($realtime < core_rise_ns + us * 1000.0)
+    @(posedge clk_line);
+  #1.0;
+  line_accepting = 1'b1;
+endtask
+
+// Line reset alone in mid-traffic
+task automatic test_line_reset();
+  trib t1[$];
+  trib added[$];
+  packet_t packet;
+  status_t status;
+
+  boot(300.0);
+  fill_range(92, 127, 1, junk_tags);
+  junk_percent = 10;
+  for (int s = 0; s < 84; s++)
+    t1.push_back(start_trib(s, TYPE_T1, random_ppm(32.0)));
+  flush_cfg();
+  wait_locked(t1, 250.0, "T1 before the reset");
+  wait_us(10.0);
+
+  // Bytes 0 and 1 of a packet, then the reset, then a packet in the first accepted cycle
+  packet = set_type_packet(90, TYPE_E1, 8, 14, 8);
+  for (int i = 0; i < 2; i++) begin
+    beat_t beat;
+    beat = NO_BEAT;
+    beat.valid = 1'b1;
+    beat.cfg = 1'b1;
+    beat.tag = packet.tag[i];
+    beat.data = packet.data[i];
+    cfg_queue.push_back(beat);
+  end
+  flush_cfg();
+  added.push_back(start_trib(91, TYPE_E1, 30.0));
+  line_reset(2000.0, 20.0, 1'b1);
+  for (int i = 2; i < 4; i++) begin
+    beat_t beat;
+    beat = NO_BEAT;
+    beat.valid = 1'b1;
+    beat.cfg = 1'b1;
+    beat.tag = packet.tag[i];
+    beat.data = packet.data[i];
+    cfg_queue.push_back(beat);
+  end
+  flush_cfg();
+  expect_status(91, TYPE_E1, "packet in the first accepted cycle after a line reset");
+  expect_status(90, TYPE_IDLE, "packet cut by the line reset");
+  expect_status(5, TYPE_T1, "T1 slot 5 after the line reset");
+  wait_locked(added, 200.0, "E1 on slot 91");
+
+  // A long line reset: every store drains and slips, then the tributaries resume
+  foreach (rx_by_tag[tag])
+    rx_by_tag[tag].slips_allowed = 1'b1;
+  line_reset(95000.0, 30.0, 1'b1);
+  foreach (senders[i])
+    senders[i].rebase($realtime);
+  wait_us(60.0);
+  foreach (t1[i])
+    if (t1[i].under_slips == 0 || t1[i].over_slips != 0) begin
+      fail($sformatf("T1 tag %0d: %0d underflow and %0d overflow slips over a 95 us line reset", t1[i].tag,
+                     t1[i].under_slips, t1[i].over_slips));
+      break;
+    end
+  request_status(12, status);
+  if (!status.slip || status.overflow)
+    fail($sformatf("T1 slot 12 after the long line reset: slip %0b overflow %0b, expected 1 0", status.slip,
+                   status.overflow));
+  request_status(12, status);
+  status_sweep(added, 2.0);
+  wait_us(20.0);
+endtask
+
+// Reset of the given domains at their minimum length, falling a given time after a line edge
+// at which a configuration byte is pushed into the FIFO
+task automatic reset_at_phase(bit core, bit line, real offset_ns, int slot);
+  longint capture_edge;
+  packet_t packet;
+  beat_t beat;
+  real fall_ns;
+  longint rise_edge;
+
+  packet = set_type_packet(slot, TYPE_T1, 8, 14, 8);
+  line_hold = 1'b1;
+  repeat (2) @(posedge clk_line);
+  #1.0;
+  capture_edge = line_edge + 2;
+  beat = NO_BEAT;
+  beat.valid = 1'b1;
+  beat.cfg = 1'b1;
+  beat.tag = packet.tag[0];
+  beat.data = packet.data[0];
+  directed[capture_edge] = beat;
+
+  // Captured at the edge, pushed at the next one, then on its way across
+  wait (line_edge == capture_edge + 1);
+  #(offset_ns);
+  fall_ns = $realtime;
+  if (line)
+    rst_line_n = 1'b0;
+  if (core)
+    core_reset_fall();
+  line_accepting = 1'b0;
+  decoder.clear();
+  @(posedge clk_line);
+  #1.0;
+  junk_live = line && !core;
+  #(fall_ns + RESET_MIN_NS - $realtime);
+  if (line)
+    rst_line_n = 1'b1;
+  if (core)
+    core_reset_rise();
+  rise_edge = line_edge;
+
+  if (core) begin
+    junk_live = 1'b0;
+    line_hold = 1'b0;
+    wait_until_ready_from_rise(READY_NS / 1000.0);
+  end else begin
+    wait (line_edge == rise_edge + 3);
+    #1.0;
+    junk_live = 1'b0;
+    line_hold = 1'b0;
+    line_accepting = 1'b1;
+  end
+
+  // The rest of the cut packet is ignored
+  for (int i = 1; i < 4; i++) begin
+    beat = NO_BEAT;
+    beat.valid = 1'b1;
+    beat.cfg = 1'b1;
+    beat.tag = packet.tag[i];
+    beat.data = packet.data[i];
+    cfg_queue.push_back(beat);
+  end
+  flush_cfg();
+  expect_status(slot, TYPE_IDLE, $sformatf("packet cut by a reset (core %0b line %0b) at %0.1f ns", core, line,
+                                           offset_ns));
+endtask
+
+// Both resets at their minimum length, alone and together, at every core phase of a FIFO transfer
+task automatic test_reset_min();
+  trib group[$];
+  trib fresh[$];
+  status_t status;
+  real step_ns;
+
+  // From the random start: both together, or the core alone and then the line alone
+  #2.0;
+  if (seed % 2 == 1)
+    rst_line_n = 1'b0;
+  core_reset_fall();
+  checking = 1'b1;
+  #(RESET_MIN_NS);
+  rst_line_n = 1'b1;
+  core_reset_rise();
+  wait_until_ready_from_rise(READY_NS / 1000.0);
+  if (seed % 2 == 0) begin
+    line_hold = 1'b1;
+    @(posedge clk_line);
+    #(real'($urandom_range(50)));
+    rst_line_n = 1'b0;
+    line_accepting = 1'b0;
+    #(RESET_MIN_NS);
+    rst_line_n = 1'b1;
+    repeat (5) @(posedge clk_line);
+    #1.0;
+    line_hold = 1'b0;
+    line_accepting = 1'b1;
+  end
+  expect_status(5, TYPE_IDLE, "slot 5 after the first reset");
+
+  fill_range(100, 127, 1, junk_tags);
+  junk_percent = 10;
+  for (int s = 0; s < 8; s++)
+    group.push_back(start_trib(s, TYPE_T1, random_ppm(32.0)));
+  group.push_back(start_trib(64, TYPE_E1, random_ppm(50.0)));
+  group.push_back(start_trib(65, TYPE_E1, random_ppm(50.0)));
+  flush_cfg();
+  wait_locked(group, 200.0, "tributaries before the line resets");
+
+  step_ns = 2.0 * core_half_ns;
+  for (int k = 0; k < 6; k++) begin
+    reset_at_phase(1'b0, 1'b1, 0.5 + step_ns * k, 20 + k);
+    wait_us(3.0);
+  end
+  expect_status(64, TYPE_E1, "E1 slot 64 after the line resets");
+
+  for (int k = 0; k < 6; k++) begin
+    reset_at_phase(1'b1, 1'b0, 0.5 + step_ns * k, 30 + k);
+    expect_status(0, TYPE_IDLE, "T1 slot 0 after a core reset");
+    request_status(1, status);
+    fresh.delete();
+    fresh.push_back(start_trib(10 + k, TYPE_T1, 0.0));
+    flush_cfg();
+    expect_status(10 + k, TYPE_T1, "T1 set after a core reset");
+    reset_at_phase(1'b1, 1'b1, 0.5 + step_ns * k, 40 + k);
+    expect_status(10 + k, TYPE_IDLE, "T1 after both resets");
+  end
+
+  group.delete();
+  for (int s = 0; s < 12; s++)
+    group.push_back(start_trib(s * 7, s % 2 == 0 ? TYPE_T1 : TYPE_E1, 0.0));
+  flush_cfg();
+  wait_locked(group, 200.0, "tributaries after the resets");
+  status_sweep(group, 1.0);
+endtask
+
+// Underflow and overflow on one T1 among others
+task automatic test_slip();
+  trib group[$];
+  trib target;
+  status_t status;
+  real waited;
+
+  boot(300.0);
+  fill_range(84, 127, 1, junk_tags);
+  junk_percent = 10;
+  for (int s = 0; s < 40; s++)
+    if (s != 20)
+      group.push_back(start_trib(s, s % 4 == 0 ? TYPE_E1 : TYPE_T1, random_ppm(32.0)));
+  target = start_trib(20, TYPE_T1, 0.0, 15, 15, 0);
+  group.push_back(target);
+  flush_cfg();
+  wait_locked(group, 250.0, "start");
+  expect_status(20, TYPE_T1, "target before the slips");
+
+  // Underflow: no input until the store runs dry
+  target.slips_allowed = 1'b1;
+  target.mode = SEND_OFF;
+  waited = 0.0;
+  while (target.under_slips == 0 && waited < 200.0) begin
+    wait_us(2.0);
+    waited += 2.0;
+  end
+  target.mode = SEND_RATE;
+  target.rebase($realtime);
+  if (target.under_slips != 1 || target.over_slips != 0)
+    fail($sformatf("starved T1: %0d underflow and %0d overflow slips, expected 1 and 0", target.under_slips,
+                   target.over_slips));
+  wait_us(10.0);
+  request_status(20, status);
+  request_status(20, status);
+  request_status(21, status);
+
+  // Overflow: input at twice the line rate until the store is nearly full
+  target.set_speed(2.0, $realtime);
+  waited = 0.0;
+  while (target.over_slips == 0 && waited < 250.0) begin
+    wait_us(2.0);
+    waited += 2.0;
+  end
+  target.set_speed(1.0, $realtime);
+  if (target.over_slips != 1 || target.under_slips != 1)
+    fail($sformatf("T1 at twice its rate: %0d overflow slips, expected 1", target.over_slips));
+  wait_us(10.0);
+  request_status(20, status);
+  request_status(20, status);
+  request_status(19, status);
+  target.slips_allowed = 1'b0;
+  wait_us(40.0);
+  $display("FIGURE slip_slips %0d", slip_total);
+endtask
+
+// One DS3, 28 T1 and 21 E1 in the three slot groups
+task automatic test_mixed();
+  trib group[$];
+  real start_ns;
+
+  boot(300.0);
+  fill_range(84, 127, 1, junk_tags);
+  for (int j = 1; j < DS3_SLOTS; j++)
+    junk_tags.push_back(ds3_slot(0, j));
+  for (int s = 65; s < 84; s += 3)
+    junk_tags.push_back(s);
+  junk_percent = 20;
+  group.push_back(start_trib(0, TYPE_DS3, random_ppm(20.0)));
+  for (int j = 0; j < DS3_SLOTS; j++)
+    group.push_back(start_trib(ds3_slot(1, j), TYPE_T1, random_ppm(32.0)));
+  for (int j = 0; j < 21; j++)
+    group.push_back(start_trib(ds3_slot(2, j), TYPE_E1, random_ppm(50.0)));
+  flush_cfg();
+  wait_locked(group, 250.0, "mixed load");
+  mark_window(group);
+  start_ns = $realtime;
+  for (int i = 0; i < group.size(); i += 3) begin
+    status_t status;
+    request_status(group[i].tag, status);
+    wait_us(3.0);
+  end
+  wait_us(250.0 - ($realtime - start_ns) / 1000.0);
+  report_rates(group, "mixed", $realtime - start_ns);
+  if (slip_total != 0)
+    fail($sformatf("%0d slips in the mixed load", slip_total));
+endtask
+
+task automatic run_test(string name);
+  note($sformatf("run %s, seed %0d", name, seed));
+  case (name)
+    "workload": test_workload();
+    "justification": test_justification();
+    "low_fill": test_low_fill();
+    "config": test_config();
+    "seed": test_seed();
+    "core_reset": test_core_reset();
+    "line_reset": test_line_reset();
+    "reset_min": test_reset_min();
+    "slip": test_slip();
+    "mixed": test_mixed();
+    default: fail($sformatf("unknown run %s", name));
+  endcase
+endtask
