@@ -46,16 +46,17 @@ set_output_delay {*}$core_mean -min -0.4 $line_interface
 # Scan outputs
 # They carry the last register of each chain, which the chip reads only in
 # shift; here they take the line-interface budget of their own domain.
-set_output_delay -clock clk_line -max 3.9 [get_ports {scan_out[0]}]
-set_output_delay -clock clk_line -min -0.4 [get_ports {scan_out[0]}]
+set line_mean [at_mean_arrival clk_line]
+set_output_delay {*}$line_mean -max 3.9 [get_ports {scan_out[0]}]
+set_output_delay {*}$line_mean -min -0.4 [get_ports {scan_out[0]}]
 set core_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$core_mean -max 3.9 $core_scan_out
 set_output_delay {*}$core_mean -min -0.4 $core_scan_out
 
 # Resets
-# Both reset pins are asynchronous and reach the reset synchronizers and
-# the port logic's reset gate. Their assertion must arrive within one core
-# cycle; the release is timed from the synchronizers.
+# Both reset pins are asynchronous to every clock. They reach the core's
+# reset synchronizer and the two-flop synchronizers of both domains, and
+# are bounded by one core period in place of a budget against a clock.
 set resets [get_ports {rst_core_n rst_line_n}]
 set_max_delay 8.70 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

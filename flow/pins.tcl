@@ -60,9 +60,19 @@ foreach box $south {
     }
 }
 
+# Pins keep twice the keep-out from the SRAMs, so that their buffers sit
+# right behind them and clear of the keep-out.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set clear_x [expr {round(2 * $halo_x * $dbu)}]
+set clear_y [expr {round(2 * $halo_y * $dbu)}]
+set input_x0 [expr {$input_x0 + $clear_x}]
+set input_x1 [expr {$input_x1 - $clear_x}]
+set output_x0 [expr {$output_x0 + $clear_x}]
+set output_x1 [expr {$output_x1 - $clear_x}]
+
 # West band between nco_state and nco_freq; clk_core at its middle
-set west_y0 [[lindex $south 0] yMax]
-set west_y1 [[lindex $north 0] yMin]
+set west_y0 [expr {[[lindex $south 0] yMax] + $clear_y}]
+set west_y1 [expr {[[lindex $north 0] yMin] - $clear_y}]
 set middle [expr {($west_y0 + $west_y1) / 2}]
 
 set_io_pin_constraint -region top:[microns $input_x0 $dbu]-[microns $input_x1 $dbu] \

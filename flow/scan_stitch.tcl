@@ -34,15 +34,23 @@ proc clock_domain {iterm} {
     return ""
 }
 
-# Flip-flop driving a net, if any
-proc driving_flop {net} {
-    if {$net eq "NULL"} { return "" }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
-            return [$iterm getInst]
+# Where a register's data comes from: "flop" with the driving flip-flop,
+# or "port" or "constant", seen through buffers; "logic" otherwise
+proc data_source {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} { return [list port ""] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
+        if {$driver eq ""} { return [list logic ""] }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_sdf* $master]} { return [list flop $driver] }
+        if {[string match sg13g2_tie* $master]} { return [list constant ""] }
+        if {![string match sg13g2_buf* $master]} { return [list logic ""] }
+        set net [[$driver findITerm A] getNet]
     }
-    return ""
+    return [list logic ""]
 }
 
 set flops {}
@@ -57,15 +65,15 @@ foreach inst [$block getInsts] {
     lappend flops $inst
 }
 
-# Synchronizer first stages: a register that takes its data from the other
-# domain, a port or a constant, and whose output only feeds one register
-# of its own domain. Its scan successor is that register, so no chain ends
-# on a first stage and no first stage feeds a second load.
+# Synchronizer first stages: a register that takes its data straight from
+# the other domain, a port or a constant, and whose output feeds only one
+# register of its own domain. Its scan successor is that register, so no
+# chain ends on a first stage and no first stage feeds a second load.
 set follower [dict create]
 set followed [dict create]
 foreach inst $flops {
-    set source [driving_flop [[$inst findITerm D] getNet]]
-    if {$source ne "" && [dict get $domain $source] eq [dict get $domain $inst]} continue
+    lassign [data_source [[$inst findITerm D] getNet]] kind source
+    if {$kind eq "logic" || ($kind eq "flop" && [dict get $domain $source] eq [dict get $domain $inst])} continue
     set q [[$inst findITerm Q] getNet]
     if {$q eq "NULL" || [llength [$q getBTerms]]} continue
     set loads {}

@@ -1,10 +1,14 @@
 # Floorplan and scan check: openroad -exit scripts/check_floorplan.tcl with CHECK_DB set (fails on a flipped SRAM, see runs/)
 
 # Starting utilization is ours by the specification's definition: standard
-# cells over the core less the SRAMs. The outline rounds the core up to
-# whole row pairs and whole sites, which adds at most one row pair (7.56 um)
-# of height and four times that of width, about 41,000 um2 or 3.6% of the
-# free core at full size. So the figure must lie between 50.0% and 52.0%.
+# cells over the core less the SRAMs, 52% at most. The outline is sized for
+# exactly 52%, counting the scan flip-flops and the tie cells that the flow
+# adds. Placement then adds a buffer at each port (about 70 cells of
+# 10 um2), which can lift the figure by under 0.1 point, so the bound is
+# 52.1%. Rounding the core up to whole row pairs and sites only lowers it,
+# by at most 1.5 points at full size, so a figure under 50.5% is accepted
+# only where the SRAM rows set the width: the core is then no wider than
+# the north row plus one site and the rounding of the height (4 x 7.56 um).
 # The die's aspect is held to 4:1 within one site (0.48 um) of width.
 #
 # The west band between nco_freq and nco_state must pass every signal net
@@ -36,7 +40,7 @@ foreach file [glob $root/flow/*.mk] {
     }
     close $channel
 }
-foreach name {DSYNC_UTILIZATION DSYNC_ASPECT CORE_MARGIN MACRO_PLACE_HALO DSYNC_MACRO_GAP
+foreach name {DSYNC_UTILIZATION DSYNC_ASPECT CORE_MARGIN MACRO_PLACE_HALO DSYNC_MACRO_GAP DSYNC_INPUT_CHANNEL
               MAX_ROUTING_LAYER MIN_ROUTING_LAYER} {
     if {![dict exists $settings $name]} {
         fail "setting $name is missing from flow/*.mk"
@@ -107,10 +111,26 @@ puts [format "      utilization as the tools count it (SRAMs included): %.1f%%" 
 if {$target != 52.0} {
     fail "DSYNC_UTILIZATION is $target%, the specification's start is 52%"
 }
-if {$ours <= 52.0 && $ours >= 50.0} {
-    pass [format "starting utilization %.1f%% (standard cells over the core less the SRAMs, 50.0 to 52.0)" $ours]
+
+# Width that the north row asks for: nco_freq, four banks, three gaps and
+# the input channel
+set north_row [expr {[dict get $settings DSYNC_MACRO_GAP] * 3 + [dict get $settings DSYNC_INPUT_CHANNEL]}]
+foreach inst $macros {
+    if {[regexp {RM_IHPSG13_2P_(512x16|256x32)} [[$inst getMaster] getName] -> kind]} {
+        if {$kind eq "512x16" || [regexp {(^|[./])nco_freq([./]|$)} [$inst getName]]} {
+            set north_row [expr {$north_row + [[$inst getMaster] getWidth] / double($dbu)}]
+        }
+    }
+}
+set core_width [expr {[$core dx] / double($dbu)}]
+set rows_bound [expr {$core_width <= $north_row + 0.48 + 4 * 7.56}]
+if {$ours <= 52.1 && $ours >= 50.5} {
+    pass [format "starting utilization %.1f%% (standard cells over the core less the SRAMs, 50.5 to 52.1)" $ours]
+} elseif {$ours < 50.5 && $rows_bound} {
+    pass [format "starting utilization %.1f%%, under 52%% because the SRAM rows set the width (%.2f um core, %.2f um north row)" \
+        $ours $core_width $north_row]
 } else {
-    fail [format "starting utilization %.1f%% outside 50.0 to 52.0" $ours]
+    fail [format "starting utilization %.1f%% (core %.2f um wide, north row %.2f um)" $ours $core_width $north_row]
 }
 
 # SRAMs by role
@@ -205,9 +225,18 @@ if {[$freq xMin] == [$state xMin] && $clear >= $needed} {
     fail [format "west clear height %.1f um, needs %.1f (%d nets), or the pair is not at one x" $clear $needed [llength $nets]]
 }
 
-# Keep-outs: no standard cell's centre inside a halo (global placement is
-# not legal yet, so a cell may lean over the edge); soft blockages in the
-# gaps between neighbours
+# Keep-outs: no standard cell's centre inside a halo; soft blockages in the
+# gaps between neighbours. Before legalization a cell may lean over the
+# edge, and global placement pulls each tie cell onto the SRAM pin that it
+# holds, so ties are left to the legalizer there and only counted.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set off_rows 0
+foreach cell $cells {
+    if {([[$cell getBBox] yMin] - [$core yMin]) % $row_height} { incr off_rows }
+}
+set legal [expr {$off_rows == 0}]
+puts "      placement [expr {$legal ? {on rows} : {global, not legalized}}]"
+set ties_inside 0
 set inside 0
 dict for {role inst} $sram {
     set box [$inst getBBox]
@@ -221,10 +250,17 @@ dict for {role inst} $sram {
         set x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
         set y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
         if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            if {!$legal && [string match sg13g2_tie* [[$cell getMaster] getName]]} {
+                incr ties_inside
+                continue
+            }
             if {$inside < 5} { puts "      [$cell getName] inside the keep-out of $role" }
             incr inside
         }
     }
+}
+if {$ties_inside} {
+    puts "      $ties_inside tie cells on SRAM pins inside the keep-outs, left to the legalizer"
 }
 if {$inside == 0} {
     pass "no standard cell inside the SRAM keep-outs ($halo_x um at the sides, $halo_y um at the pin edges)"
@@ -388,15 +424,23 @@ proc scan_successors {net} {
     return $found
 }
 
-# Flip-flop driving a net, if any
-proc driving_flop {net} {
-    if {$net eq "NULL"} { return "" }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
-            return [$iterm getInst]
+# Where a register's data comes from: "flop" with the driving flip-flop,
+# or "port" or "constant", seen through buffers; "logic" otherwise
+proc data_source {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} { return [list port ""] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
+        if {$driver eq ""} { return [list logic ""] }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_sdf* $master]} { return [list flop $driver] }
+        if {[string match sg13g2_tie* $master]} { return [list constant ""] }
+        if {![string match sg13g2_buf* $master]} { return [list logic ""] }
+        set net [[$driver findITerm A] getNet]
     }
-    return ""
+    return [list logic ""]
 }
 
 set scan_flops {}
@@ -460,20 +504,21 @@ if {$stitched == 0} {
         }
 
         # Domains, and no synchronizer first stage at the end: a register
-        # fed from elsewhere than its own domain whose Q feeds one
-        # register's D
+        # fed straight from the other domain, a port or a constant, whose Q
+        # feeds one register's D
         set domains [lsort -unique [lmap inst $order {clock_domain [$inst findITerm CLK]}]]
         set wanted [expr {$chain == 0 ? "line" : "core"}]
         set last [lindex $order end]
-        set source [driving_flop [[$last findITerm D] getNet]]
-        set own_source [expr {$source ne "" && [clock_domain [$source findITerm CLK]] eq $wanted}]
+        lassign [data_source [[$last findITerm D] getNet]] kind source
+        set crossing [expr {$kind in {port constant}
+            || ($kind eq "flop" && [clock_domain [$source findITerm CLK]] ne $wanted)}]
         set data_loads 0
         foreach iterm [[[$last findITerm Q] getNet] getITerms] {
             if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} { incr data_loads }
         }
         if {$domains ne $wanted} {
             fail "chain $chain: [llength $order] flip-flops in clock domains {$domains}, wanted $wanted"
-        } elseif {!$own_source && $data_loads == 1} {
+        } elseif {$crossing && $data_loads == 1} {
             fail "chain $chain ends on a synchronizer first stage, [$last getName]"
         } else {
             pass "chain $chain: [llength $order] flip-flops, all $wanted, scan_in\[$chain\] to scan_out\[$chain\]"
