@@ -252,12 +252,14 @@ bytes of a packet.
      - check: byte 0 XOR byte 1 XOR byte 2 XOR ``8'hA5``
 
 The decoder waits for a byte with index 0 and then takes indices 1, 2 and 3 in
-order. A byte with an unexpected index ends the packet being collected; if
-that byte has index 0 it starts a new packet, otherwise the decoder waits for
-the next index 0. A packet is applied only when its check byte is right, its
-``dmp_tag[6:2]`` were 0 throughout, bit 7 of byte 1 is 0 and its opcode and
-slot are allowed. A packet that fails any of these sets the configuration
-error alarm and has no other effect.
+order. A byte with an unexpected index ends the packet being collected and
+sets the configuration error alarm. If that byte has index 0 it starts a new
+packet, otherwise the decoder waits for the next index 0. Bytes with an index
+other than 0 that arrive while no packet is being collected are ignored
+without an alarm. A packet is applied only when its check byte is right, its
+``dmp_tag[6:2]`` were 0 throughout, bit 7 of byte 1 is 0, its slot is below
+``SLOTS`` (128) and its opcode is allowed for the slot. A packet that fails
+any of these sets the configuration error alarm and has no other effect.
 
 Set type (opcode 0) writes the slot's type, gains and leak rate and seeds the
 slot (specification, section Seeding). The rules for DS3:
@@ -280,9 +282,11 @@ configuration error alarm, so requests should be at least 1.2 us apart. The
 decoder never holds the FIFO for a report. A set type holds it for at most 12
 ``clk_core`` cycles while the loop filter seeds the slot.
 
-A slot's configuration takes effect at one ``clk_core`` edge. A calendar
-visit, a byte write or a loop-filter job that looks the slot up in the same
-cycle sees the old configuration, and every later one sees the new one.
+A slot's configuration takes effect at one ``clk_core`` edge, the edge after
+the one at which the decoder takes the check byte. A calendar visit, a byte
+write or a loop-filter job that looks the slot up in the same cycle sees the
+old configuration, and every later one sees the new one. A DS3 write changes
+all 28 slots of the DS3 at that edge.
 
 Output bus
 ----------
@@ -363,7 +367,12 @@ Resets
 
 Both resets are active low. Each must be held low for at least four
 ``clk_line`` cycles (206 ns) while both clocks run, so that every synchronizer
-and the FIFO pointers are cleared.
+and the FIFO pointers are cleared. Each reset pin is sampled by a two-flop
+synchronizer in the clock that it affects. Below, edge 1 of a clock is the
+first edge at which the synchronizer's first flop samples the new level.
+When the pin changes at least a setup time before an edge (the testbench
+drives it like ``dmp_*``, 2 ns or more after a ``clk_line`` edge), edge 1 is
+the first edge after the change.
 
 .. list-table::
    :header-rows: 1
@@ -374,27 +383,33 @@ and the FIFO pointers are cleared.
      - All core logic is cleared at once, asynchronously: the calendar, the
        writer, the loop filter, the fill monitor, the decoder and the
        configuration table (every slot idle). ``liu_valid`` is 0 from that
-       moment. The line side sees the reset through a synchronizer and drops
-       every input beat from the second ``clk_line`` edge after the fall; the
-       beats that it took before are discarded with the FIFO contents.
+       moment. Every beat that the core had not yet taken from the FIFO is
+       lost. On ``clk_line`` the line side is cleared from edge 3 on
+       (input registers, FIFO and the FIFO overflow alarm) and accepts
+       nothing until ready.
    * - ``rst_core_n`` high
-     - The core leaves reset on the second ``clk_core`` edge, writes every
-       entry of every SRAM to 0 in 512 cycles, and then reports ready to the
-       line side. The line side accepts input from the fourth ``clk_line``
-       edge after it sees ready. In total, input is accepted at most 4.7 us
-       after ``rst_core_n`` rises, and the bench may rely on 5.0 us.
+     - The core leaves reset at ``clk_core`` edge 2, writes every entry of
+       every SRAM to 0, and raises ready to the line side at ``clk_core``
+       edge 514. The line side samples ready through a synchronizer. Counting
+       as edge 1 the first ``clk_line`` edge at which it samples ready high,
+       the beat sampled at edge 4 is the first that is accepted. In total,
+       input is accepted between 4.62 us and 4.74 us after ``rst_core_n``
+       rises, and the testbench may rely on 5.0 us.
    * - ``rst_line_n`` low
-     - The line side drops input from the second ``clk_line`` edge after the
-       fall and clears the FIFO. The core sees the reset through a
-       synchronizer within three ``clk_core`` cycles, stops taking FIFO words,
-       discards any that remain, and discards a configuration packet being
-       collected. Nothing else in the core changes: tributaries are served
-       from their elastic stores, which drain and slip if the reset lasts
-       long enough.
+     - On ``clk_line`` a beat sampled at edge 1 or later is never delivered,
+       and the line side is cleared from edge 3 on. The core sees the reset
+       within three ``clk_core`` cycles, stops taking FIFO words, discards any
+       that remain and discards a configuration packet being collected. The
+       beats sampled at the last two ``clk_line`` edges before edge 1 can be
+       lost this way, and every earlier beat is delivered, unless a set type
+       was applied in the 0.5 us before the fall (the seed holds the FIFO for
+       up to 12 ``clk_core`` cycles, and the words that queue up behind it
+       take about 40 cycles to drain). Nothing else in the core changes:
+       tributaries are served from their elastic stores, which drain and slip
+       if the reset lasts long enough.
    * - ``rst_line_n`` high
-     - Input is accepted from the fourth ``clk_line`` edge at which the
-       synchronized pin reads high, counting the first such edge as edge 1
-       (edges 1 and 2 release the synchronizer and edges 3 and 4 pass ready).
+     - The beat sampled at ``clk_line`` edge 4 is the first that is accepted
+       (edges 1 and 2 release the synchronizer, and edge 3 takes ready again).
    * - both low
      - As for ``rst_core_n``.
 
@@ -402,7 +417,15 @@ No input beat is accepted into the core while either domain is in reset, and
 no output beat leaves while the core is in reset or initializing. A slot's
 configuration survives a line reset, and its tributary continues once bytes
 arrive again. Because configuration packets are framed by their byte index, a
-packet that was cut by either reset is discarded and the next one is taken.
+packet that was cut by either reset is discarded without an alarm, and the
+next one is taken. The FIFO overflow alarm is cleared by either reset.
+
+For example, with ``rst_line_n`` released 20 ns after ``clk_line`` edge
+``n``, edge ``n + 1`` is edge 1 and the beat driven after edge ``n + 3`` and
+sampled at edge ``n + 4`` is the first one accepted. After ``rst_core_n`` is
+released, ``core_ready`` rises 514 ``clk_core`` cycles later, about 4.47 us,
+and the first accepted beat follows three to four ``clk_line`` cycles after
+that.
 
 Note that the line-domain logic uses a synchronous reset. An asynchronous clear
 of the FIFO write side could corrupt a word that the running core is about to

@@ -137,49 +137,70 @@ is ``R / 2``.
 Input port
 ----------
 
-The input registers take every ``dmp_*`` pin on ``clk_line``. A beat that is
-data, a justification or a configuration byte becomes a 19-bit FIFO word:
-byte present, configuration, positive justification, negative justification,
-tag and byte. A word is pushed one edge after capture when the line side is
-out of reset and has seen ready. The FIFO holds 16 words in flip-flops, with
-Gray-coded pointers crossing through two-flop synchronizers. A word that finds
-the FIFO full is dropped and sets the FIFO overflow alarm, which crosses to
-the core through a synchronizer.
+The input registers take every ``dmp_*`` pin on ``clk_line``. A beat is
+accepted at the edge that captures it when the line side is out of reset and
+has seen ready, and dropped there otherwise. An accepted data, justification
+or configuration beat becomes a 19-bit FIFO word (byte present,
+configuration, positive justification, negative justification, tag and byte)
+and is pushed at the next edge. The FIFO holds 16 words in flip-flops with one
+clock gate per word, and its 5-bit Gray pointers cross through two flops per
+bit. A word that finds the FIFO full is dropped and sets the FIFO overflow
+alarm, which crosses to the core through a ``sync_2ff``.
 
-The core side pops a word when the consumer is ready: configuration words go
-to the decoder, the others to the writer. The decoder assembles packets as in
-the interface specification and applies them to the configuration table, a
-register of 14 bits per slot (type 2, ``kp`` 4, ``ki`` 4, leak 4) with one
-clock gate per slot. A set type also sends a seed request to the calendar and
-the loop filter, and the decoder waits for the loop filter's acknowledge
-before it takes the next byte. A status request goes to the fill monitor,
-which refuses it while an earlier request is still waiting for its visit.
+The core side pops the next word into an output register whenever that
+register is empty or is emptied in the same cycle. A configuration word goes
+to the decoder and any other word to the writer. The decoder frames packets
+by their index and judges a packet when its check byte is taken. At the next
+edge a packet that passes either writes the configuration table or pulses
+``status_request`` to the fill monitor, and a packet that fails pulses
+``config_error``. The configuration table holds 14 bits per slot (type 2,
+``kp`` 4, ``ki`` 4, leak 4) in flip-flops behind one clock gate per slot, and
+a DS3 write opens the gates of all 28 slots of the DS3 in one cycle. A set
+type to T1, E1 or DS3 pulses ``seed_set`` to the calendar at the table write
+and raises ``seed_request`` to the loop filter, and the decoder takes no
+further byte until ``seed_ack``. The fill monitor refuses a status request
+while an earlier one is still waiting for its visit (``status_busy``).
 
 Writer
 ------
 
-The writer takes one FIFO word every three cycles at most, which keeps each
-port-A access of ``wptr_ram`` in its own cycle.
+The writer takes one FIFO word every four cycles at most. Its ``wptr_ram``
+port A reads a tributary's entry at C0 and writes it back at C3, so the read
+for the next word, at C4 or later, always sees the previous write and the
+port needs no bypass. The line delivers at most one word per 5.9 cycles, so
+the FIFO does not fill behind the writer.
 
 .. list-table::
    :header-rows: 1
 
-   * - cycle
+   * - edge
      - work
    * - C0
-     - word accepted; slot type looked up; ``wptr_ram`` A read of the entry
+     - word accepted and registered with its slot type, looked up in the cycle before; ``wptr_ram`` A reads the entry (the tag)
    * - C1
-     - pointer captured; new event count (+1 for a negative, -1 for a positive justification); store address and lane of the byte; new write pointer (wrapping at 32 or 896) when a byte is present
+     - entry captured: write pointer and event count
    * - C2
-     - ``wptr_ram`` A writes the entry; the store write goes to its bank, unless the calendar reads the same bank and address at this edge, in which case it is held one cycle
+     - registered for the writes: new event count (+1 for a negative, -1 for a positive justification, no change for both), new write pointer (wrapping at 32 or 896) when a byte is present, store bank, address, lane and byte
    * - C3
-     - a held store write completes; the next word may start its C0
+     - ``wptr_ram`` A writes the entry; the store write goes to its bank unless the calendar reads the same bank and address at this edge
+   * - C4
+     - a held store write completes; the next word can be accepted
 
-A word for an idle slot, or for a DS3 tag above 2, is dropped at C0 without
-any write. The calendar never reads the same store word two cycles in a row
-(successive visits serve different tributaries), so one cycle of hold always
-suffices, and the bank wrapper asserts that a write and a read of one address
-never meet.
+The store address of byte ``p`` follows section Elastic store. For a DS3 the
+slot is ``k + 3 * p[9:5]``, computed at C2 from the captured pointer. A word
+for an idle slot, or for a DS3 tag above 2, is dropped at C0 without any
+write, but it still takes its four cycles. A T1 or E1 uses only the low five
+bits of its write pointer, so a pointer above 31 left on entries 0 to 2 by an
+earlier DS3 does no harm, and the next byte brings it back into range.
+
+The hold compares the pending store write with the calendar's
+``es_read_enable`` and ``es_read_addr`` in the same cycle and drops the bank's
+write enable on a match. The calendar never reads one store word in two
+consecutive cycles (successive visits serve different tributaries), so one
+cycle of hold always suffices. The writer asserts this, and the bank wrapper
+asserts that a write and a read of one address never meet. A held write
+still lands before any visit that counts its byte: that visit reads
+``wptr_ram`` at C3 or later and the store two edges after that.
 
 Output calendar
 ---------------
@@ -375,11 +396,21 @@ never overwrites a seed. The nominal word is
 Initialization
 --------------
 
-After the core reset the writer runs an address counter from 0 to 511 and
-every owner writes 0 through its own port: the writer into all four banks
-and ``wptr_ram``, the calendar into ``nco_state``, the loop filter into
-``nco_freq`` and ``loop_ram``. Only then does the core raise ready, and until
-then the calendar visits nothing and the loop filter runs no job.
+The core leaves reset on the second ``clk_core`` edge at which the reset
+synchronizer samples ``rst_core_n`` high. Counting the first of these as edge
+1, ``init_addr`` is 0 in the cycle after edge 2 and steps by one at every
+edge, and every owner writes 0 at ``init_addr`` through its own port: the
+writer into all four banks at every address and into ``wptr_ram`` while
+``init_addr`` is below 256, the calendar into ``nco_state``, and the loop
+filter into ``nco_freq`` and ``loop_ram`` during the first 256 addresses. The
+writer's last sweep write, address 511, happens at edge 514, where
+``init_busy`` falls and ``core_ready`` rises. Until then the writer takes no
+word, the calendar visits nothing and the loop filter runs no job.
+
+The sweep runs through the writer's own write registers, and their reset
+values are the first sweep write (address 0, all lanes, data 0). So while the
+core reset is held, the writer keeps writing 0 at address 0 of every bank and
+of ``wptr_ram``. This is harmless, since the sweep clears those words again.
 
 Clocks and resets
 -----------------
@@ -404,13 +435,32 @@ Clocks and resets
      - west pin, selected by ``test_mode`` in both muxes
      - every register in scan shift
 
-The core reset is asserted asynchronously and released through a
-``reset_sync`` in ``clk_core``. The line domain uses a synchronous reset: a
-``sync_2ff`` of ``rst_line_n`` and a ``sync_2ff`` of ``rst_core_n``, both in
-``clk_line``, and the line logic is cleared while either reads low. A
-``sync_2ff`` of ``rst_line_n`` in ``clk_core`` tells the core side of the FIFO
-to stop and discard. In ``test_mode`` the reset pins drive both domains
-directly so that scan controls them.
+The core reset is asserted asynchronously and released through
+``u_core_reset`` (``reset_sync``) two ``clk_core`` edges after
+``rst_core_n`` rises. The line domain uses a synchronous reset. Two
+``sync_2ff`` in ``clk_line`` without a reset of their own,
+``u_line_reset_sync`` of ``rst_line_n`` and ``u_line_core_reset_sync`` of
+``rst_core_n``, are ANDed, and the line logic is cleared at every
+``clk_line`` edge at which the result is low. In the core,
+``u_core_line_reset_sync`` (a ``sync_2ff`` of ``rst_line_n`` reset by the core
+reset) stops the pop and flushes the FIFO read pointer, the output register
+and any packet being collected. In ``test_mode`` the reset pins drive both
+domains directly so that scan controls them.
+
+Each side clears its FIFO pointer while the other side is not using it. The
+core flushes within three ``clk_core`` cycles of a line reset's fall, well
+before the line side clears its write pointer at the third ``clk_line`` edge,
+and the line side pushes again only at the fifth edge after the rise, when
+the core's flush has long ended. A core reset clears the read pointer at once
+and the line side's write pointer at the third ``clk_line`` edge, and the line
+side pushes nothing until the initialization is done. Four ``clk_line``
+cycles of reset give each cleared pointer time to cross before the other side
+resumes.
+
+The ready flag crosses through ``u_ready_sync`` (a ``sync_2ff`` without reset)
+and one more register that the line reset clears. After a line reset alone,
+ready is high throughout, and that register delays the first accepted beat to
+the fourth edge as after a core reset.
 
 The crossings are the FIFO's Gray pointers (one each way), the ready flag
 (core to line), the FIFO overflow alarm (line to core) and the two resets.

@@ -15,6 +15,7 @@ module line_input (
   output logic        overflow
 );
 
+  logic       accepting;
   logic       present;
   logic       cfg;
   logic       pjust;
@@ -22,11 +23,13 @@ module line_input (
   logic [6:0] tag;
   logic [7:0] data;
 
-  // A beat is accepted at the edge that captures it, and only while the
-  // core reports ready. The justification flags of a configuration byte are
-  // kept but never read.
+  // A beat is accepted at the edge that captures it. Ready passes one more
+  // register under the line reset, so that after either reset the first beat
+  // is taken at the fourth edge after the synchronizer first samples high.
+  // The justification flags of a configuration byte are kept but never read.
   always_ff @(posedge line_clk) begin
     if (!line_rst_n) begin
+      accepting <= 1'b0;
       present <= 1'b0;
       cfg <= 1'b0;
       pjust <= 1'b0;
@@ -35,10 +38,11 @@ module line_input (
       data <= '0;
       overflow <= 1'b0;
     end else begin
-      present <= ready && dmp_valid;
-      cfg <= ready && dmp_valid && dmp_cfg;
-      pjust <= ready && dmp_pjust;
-      njust <= ready && dmp_njust;
+      accepting <= ready;
+      present <= accepting && dmp_valid;
+      cfg <= accepting && dmp_valid && dmp_cfg;
+      pjust <= accepting && dmp_pjust;
+      njust <= accepting && dmp_njust;
       tag <= dmp_tag;
       data <= dmp_data;
       if (push && full) begin

@@ -1,8 +1,8 @@
 // Configuration packet decoder. Bytes are framed by the index in tag bits 1:0,
 // and a packet of indices 0 to 3 is judged when its check byte arrives. A
 // packet that passes becomes one registered command at the next edge: a
-// table write, a seed request or a status request. Anything else gives a
-// configuration error pulse.
+// table write, a seed request or a status request. A packet that fails, or
+// that an unexpected index ends, gives a configuration error pulse.
 module packet_decoder #(
   parameter int SLOTS = 128
 ) (
