@@ -42,13 +42,12 @@ module es_writer #(
   assign init_busy = !init_done;
   assign core_ready = init_done;
 
-  // Pipeline occupancy: C0 to C1, C1 to C2, C2 to C3
+  // Pipeline occupancy: C0 to C1 and C1 to C2. Ready is a register of its
+  // own, low from C0 to C3, because it gates the FIFO pop.
   logic stage0;
   logic stage1;
-  logic stage2;
   logic accept;
 
-  assign word_ready = init_done && !stage0 && !stage1 && !stage2;
   assign accept = word_valid && word_ready;
 
   // C0 lookup of the slot type
@@ -140,7 +139,7 @@ module es_writer #(
       init_done <= 1'b0;
       stage0 <= 1'b0;
       stage1 <= 1'b0;
-      stage2 <= 1'b0;
+      word_ready <= 1'b0;
       keep <= 1'b0;
       ds3 <= 1'b0;
       present <= 1'b0;
@@ -164,11 +163,12 @@ module es_writer #(
       wptr_write <= !store_addr[8] && !sweep_next[8];
       if (store_addr == 9'd511) begin
         init_done <= 1'b1;
+        word_ready <= 1'b1;
       end
     end else begin
       stage0 <= accept;
       stage1 <= stage0;
-      stage2 <= stage1;
+      word_ready <= !accept && !stage0 && !stage1;
 
       // C0
       if (accept) begin
@@ -209,7 +209,7 @@ module es_writer #(
 
       // One cycle of hold is enough, as the calendar never reads one store
       // word in two consecutive cycles.
-      assert (!(store_pending && !stage2 && held_collide))
+      assert (!(store_pending && word_ready && held_collide))
         else $error("store write held for a second cycle");
       assert (!(wptr_read && wptr_write))
         else $error("wptr_ram port A read and write in one cycle");
