@@ -66,7 +66,7 @@ module es_writer #(
   assign word_type = slot_types[word[14:8]];
   assign drop = word_type == IDLE || (word_type == DS3 && word[14:8] > 7'd2);
 
-  // wptr_ram port A: the read at C0 and the write after C3 never meet.
+  // wptr_ram port A: the read at C0 and the write at C3 never meet.
   assign wptr_read = accept;
   assign wptr_addr = wptr_write ? wptr_write_addr : {1'b0, word[14:8]};
 
