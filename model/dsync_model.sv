@@ -406,14 +406,9 @@ package dsync_model;
     endfunction
   endclass
 
-  // The slip bit reports an underflow slip. An overflow slip is a slip too, so a report after
-  // overflow slips alone may show the slip bit either way.
+  // Either kind of slip raises the slip bit, and an overflow slip also raises the overflow bit
   function automatic bit slip_bits_match(bit underflow, bit overflow, bit slip_bit, bit overflow_bit);
-    if (overflow_bit != overflow)
-      return 1'b0;
-    if (underflow)
-      return slip_bit;
-    return overflow || !slip_bit;
+    return slip_bit == (underflow || overflow) && overflow_bit == overflow;
   endfunction
 
   // Loop filter arithmetic

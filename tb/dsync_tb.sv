@@ -68,6 +68,7 @@ module dsync_tb;
   bit checking = 1'b0;
   bit verbose = 1'b0;
   bit trace = 1'b0;
+  int trace_tag = -1;
 
   typedef struct packed {
     bit valid;
@@ -461,6 +462,9 @@ module dsync_tb;
                      type_name(t.kind), tag, core_cycle, (core_cycle - calendar_ref) % SLOTS));
       return;
     end
+    if (tag == trace_tag)
+      $display("[%0.3f us] cycle %0d: %s tag %0d beat of %0d bits %03b, next stream bit %0d, %0d bytes sent",
+               $realtime / 1000.0, core_cycle, type_name(t.kind), tag, count, bits, t.rpos, t.sent);
     error = t.receive(core_cycle, count, bits, calendar_ref, slip_seen);
     if (slip_seen)
       slip_total++;
@@ -516,10 +520,11 @@ module dsync_tb;
 
     // Fill, frequency word and running
     if (kind == TYPE_IDLE) begin
-      if (!touched[request_slot] && (status.fill != 0 || status.freq != 0 || status.running ||
-          status.slip || status.overflow))
-        fail($sformatf("status of unused slot %0d after reset: fill %0d freq %0d running %0b, expected all 0",
-                       request_slot, status.fill, status.freq, status.running));
+      if (status.running)
+        fail($sformatf("status of idle slot %0d: running", request_slot));
+      if (!touched[request_slot] && (status.fill != 0 || status.freq != 0 || status.slip || status.overflow))
+        fail($sformatf("status of unused slot %0d after reset: fill %0d freq %0d slip %0b overflow %0b, expected all 0",
+                       request_slot, status.fill, status.freq, status.slip, status.overflow));
       return;
     end
     if (!rx_by_tag.exists(entry))
@@ -647,6 +652,7 @@ module dsync_tb;
       verbose = 1'b1;
     if ($test$plusargs("trace"))
       trace = 1'b1;
+    void'($value$plusargs("beats_of=%d", trace_tag));
     void'($urandom(seed));
     line_start_ns = 1.0 + real'($urandom_range(4000)) / 100.0;
     check_model();
