@@ -358,7 +358,7 @@ The fill is in bits, as defined in the specification, section Output
 calendar. For a DS3 slot the report gives the values of its DS3. The slip and
 overflow alarms are sticky per tributary and are cleared when a report
 captures them. The configuration error alarm is sticky and is cleared when a
-report captures it. The FIFO overflow alarm is sticky until a line reset. A
+report captures it. The FIFO overflow alarm is sticky until either reset. A
 slot that is idle or not yet running reports fill and frequency as read from
 its memories.
 

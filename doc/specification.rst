@@ -42,7 +42,7 @@ Sizes and rates
      - 166 us of T1, 125 us of E1, 160 us of DS3 over 7,168 bits
    * - FIFO load
      - one word per 5.9 ``clk_core`` cycles at most
-     - the writer takes one every three cycles
+     - the writer takes one every four cycles
 
 The NCO sends at most 3 bits per visit, and 3 bits per visit cover an E1 at
 any ``SLOTS`` from 96 to 128.
