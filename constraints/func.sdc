@@ -17,9 +17,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Test controls
 if {![info exists ::flow_test_free]} {
     # Held low in this mode: the clock muxes pass the functional clocks and
-    # every scan flop takes its D input.
+    # every scan flop takes its D input. The scan inputs then reach nothing
+    # and are static too.
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports {scan_in[*]}]
 }
 
 # Port environment
@@ -58,6 +60,7 @@ set_output_delay {*}$core_mean -min -0.4 $core_scan_out
 # reset synchronizer and the two-flop synchronizers of both domains, and
 # are bounded by one core period in place of a budget against a clock.
 set resets [get_ports {rst_core_n rst_line_n}]
+set_input_delay 0.0 -clock clk_core $resets
 set_max_delay 8.70 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 

@@ -45,5 +45,6 @@ set_output_delay {*}$scan_mean -min -0.4 $line_interface
 # In test mode the reset pins drive every register directly past the
 # synchronizers. They stay asynchronous and get the functional bound.
 set resets [get_ports {rst_core_n rst_line_n}]
+set_input_delay 0.0 -clock clk_scan $resets
 set_max_delay 8.70 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

@@ -225,48 +225,66 @@ if {[$freq xMin] == [$state xMin] && $clear >= $needed} {
     fail [format "west clear height %.1f um, needs %.1f (%d nets), or the pair is not at one x" $clear $needed [llength $nets]]
 }
 
-# Keep-outs: no standard cell's centre inside a halo; soft blockages in the
-# gaps between neighbours. Before legalization a cell may lean over the
-# edge, and global placement pulls each tie cell onto the SRAM pin that it
-# holds, so ties are left to the legalizer there and only counted.
+# Keep-outs: no row reaches into a halo, so the legalizer can put no cell
+# there. Once placement is legal, no cell lies inside one either. Global
+# placement is not legal yet: it lets a few cells lean over the edge and
+# pulls each tie cell onto the SRAM pin that it holds, so there the cells
+# inside are only counted.
+set halos {}
+dict for {role inst} $sram {
+    set box [$inst getBBox]
+    lappend halos [list $role [expr {[$box xMin] - $halo_x * $dbu}] [expr {[$box yMin] - $halo_y * $dbu}] \
+        [expr {[$box xMax] + $halo_x * $dbu}] [expr {[$box yMax] + $halo_y * $dbu}]]
+}
+set rows_inside 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach halo $halos {
+        lassign $halo role x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            incr rows_inside
+        }
+    }
+}
+if {$rows_inside == 0} {
+    pass "no row inside the SRAM keep-outs ($halo_x um at the sides, $halo_y um at the pin edges)"
+} else {
+    fail "$rows_inside rows reach into SRAM keep-outs"
+}
+
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set off_rows 0
 foreach cell $cells {
     if {([[$cell getBBox] yMin] - [$core yMin]) % $row_height} { incr off_rows }
 }
 set legal [expr {$off_rows == 0}]
-puts "      placement [expr {$legal ? {on rows} : {global, not legalized}}]"
 set ties_inside 0
 set inside 0
-dict for {role inst} $sram {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $halo_x * $dbu}]
-    set y0 [expr {[$box yMin] - $halo_y * $dbu}]
-    set x1 [expr {[$box xMax] + $halo_x * $dbu}]
-    set y1 [expr {[$box yMax] + $halo_y * $dbu}]
-    foreach cell $cells {
-        if {![$cell isPlaced]} continue
-        set cell_box [$cell getBBox]
-        set x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
-        set y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
+foreach cell $cells {
+    if {![$cell isPlaced]} continue
+    set cell_box [$cell getBBox]
+    set x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
+    set y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
+    foreach halo $halos {
+        lassign $halo role x0 y0 x1 y1
         if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-            if {!$legal && [string match sg13g2_tie* [[$cell getMaster] getName]]} {
+            if {[string match sg13g2_tie* [[$cell getMaster] getName]]} {
                 incr ties_inside
-                continue
+            } else {
+                incr inside
             }
-            if {$inside < 5} { puts "      [$cell getName] inside the keep-out of $role" }
-            incr inside
+            break
         }
     }
 }
-if {$ties_inside} {
-    puts "      $ties_inside tie cells on SRAM pins inside the keep-outs, left to the legalizer"
-}
-if {$inside == 0} {
-    pass "no standard cell inside the SRAM keep-outs ($halo_x um at the sides, $halo_y um at the pin edges)"
+if {$legal && $inside + $ties_inside == 0} {
+    pass "placement legal, no cell inside the SRAM keep-outs"
+} elseif {$legal} {
+    fail "[expr {$inside + $ties_inside}] cells inside SRAM keep-outs"
 } else {
-    fail "$inside standard cells inside SRAM keep-outs"
+    puts "      global placement, not legal yet: $ties_inside tie cells and $inside other cells with their centres in keep-outs"
 }
+
 set gap [expr {round([dict get $settings DSYNC_MACRO_GAP] * $dbu)}]
 set gaps 0
 set covered 0
