@@ -75,7 +75,7 @@ PDK_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	$(foreach sram,2P_512x16 2P_256x16 2P_256x32 1P_256x64, \
 		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(sram)_c2_bm_bist.lef)
 
-.PHONY: place-report check-floorplan
+.PHONY: place-report place-congestion check-floorplan
 place-report: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report \
 		> $(FLOW_REPORTS)/3_place_timing.rpt
@@ -83,6 +83,10 @@ place-report: $(FLOW_RESULTS)/3_3_place_gp.odb
 		openroad -no_splash -exit $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
 	klayout -b -r flow/layout_image.py -rd def_file=$(FLOW_RESULTS)/3_3_place_gp.def \
 		-rd lef_files="$(PDK_LEFS)" -rd png_file=$(FLOW_REPORTS)/3_3_place_gp.png
+
+place-congestion: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_congestion.tcl RUN_LOG_NAME_STEM=3_place_congestion \
+		> $(FLOW_REPORTS)/3_place_congestion.log
 
 check-floorplan:
 	CHECK_DB=$(CHECK_DB) openroad -no_splash -exit scripts/check_floorplan.tcl

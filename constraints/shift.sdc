@@ -33,10 +33,10 @@ set_output_delay {*}$scan_mean -max 20.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_mean -min 0.0 [get_ports {scan_out[*]}]
 
 # Demapper and line-interface buses keep their functional budgets, now
-# against clk_scan.
+# against the mean arrival of clk_scan.
 set demapper [get_ports {dmp_valid dmp_pjust dmp_njust dmp_cfg dmp_data[*] dmp_tag[*]}]
-set_input_delay -clock clk_scan -max 20.6 $demapper
-set_input_delay -clock clk_scan -min 2.0 $demapper
+set_input_delay {*}$scan_mean -max 20.6 $demapper
+set_input_delay {*}$scan_mean -min 2.0 $demapper
 set line_interface [get_ports {liu_valid liu_status liu_slot[*] liu_count[*] liu_bits[*]}]
 set_output_delay {*}$scan_mean -max 3.9 $line_interface
 set_output_delay {*}$scan_mean -min -0.4 $line_interface
