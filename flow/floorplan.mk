@@ -8,8 +8,10 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
-# Outline: starting utilization is standard-cell area, scan flops
-# included, over the core less the macros.
+# Outline
+# Starting utilization is standard-cell area, scan flip-flops included,
+# over the core less the SRAMs, and 52% at most. Where the SRAM rows need a
+# wider die than that area, the die follows the rows.
 export DSYNC_UTILIZATION = 0.52
 export DSYNC_ASPECT = 4.0
 export CORE_MARGIN = 17.5

@@ -1,7 +1,8 @@
 # Placement
 
-# Starting utilization is 52% of the free core and the keep-outs take
-# some of the rest, so global placement spreads to a little over that.
+# The SRAM rows leave the core roomier than the cells need, so global
+# placement packs them to 60% near their SRAMs instead of spreading them
+# over the whole core.
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -9,6 +9,9 @@ export SYNTH_HDL_FRONTEND = slang
 
 # The default ABC script gives slow logic on this kit.
 export ABC_AREA = 1
+
+# The platform looks for the period in SDC_FILE, which only sources the
+# mode constraints, so clk_core's period is given here.
 export ABC_CLOCK_PERIOD_IN_PS = 8700
 
 # ABC leaves about one buffer for every logic cell. The floorplan step
