@@ -41,3 +41,4 @@ export MAX_ROUTING_LAYER = Metal5
 include $(FLOW_SCRIPTS)/synth.mk
 include $(FLOW_SCRIPTS)/floorplan.mk
 include $(FLOW_SCRIPTS)/place.mk
+include $(FLOW_SCRIPTS)/cts.mk
