@@ -6,17 +6,17 @@ all: place
 # ---------------------------------------------------------------------------
 # Physical flow: OpenROAD-flow-scripts with our own settings and hooks.
 # Everything it writes stays under build/flow. A stage reruns when the
-# content of its inputs changes; the stamps under build/flow/stamps hold
-# their hashes.
+# content of its inputs changes, which the hashes in build/flow/stamps
+# record.
 # ---------------------------------------------------------------------------
 
 FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 FLOW_VARIANT ?= base
 FLOW_BUILD := $(CURDIR)/build/flow
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 
 FLOW_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/dsync/$(FLOW_VARIANT)
-FLOW_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/dsync/$(FLOW_VARIANT)
 FLOW_STAMPS := $(FLOW_BUILD)/stamps/$(FLOW_VARIANT)
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
