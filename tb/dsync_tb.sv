@@ -58,7 +58,7 @@ module dsync_tb;
   real line_drive_ns = 10.0;
   string test_name = "workload";
   int seed = 1;
-  real watchdog_us = 12000.0;
+  real watchdog_us = 4000.0;
 
   // Bench state
   longint core_cycle = 0;
@@ -123,6 +123,8 @@ module dsync_tb;
   trib drain_by_tag[int];
   longint drain_until[int];
   trib pending_trib[int];
+  trib idle_memory[int];
+  longint idle_since[int];
   trib senders[$];
   trib all_tribs[$];
   longint calendar_ref = -1;
@@ -203,11 +205,17 @@ module dsync_tb;
       tags.push_back(tag);
     foreach (tags[i]) begin
       t = rx_by_tag[tags[i]];
-      if (table_model.kind[t.tag] != t.kind || (verdict.seeded && verdict.seed_entry == t.tag))
+      if (table_model.kind[t.tag] != t.kind || (verdict.seeded && verdict.seed_entry == t.tag)) begin
         retire(t.tag);
+        if (table_model.kind[t.tag] == TYPE_IDLE) begin
+          idle_memory[t.tag] = t;
+          idle_since[t.tag] = core_cycle;
+        end
+      end
     end
     if (!verdict.seeded)
       return;
+    idle_memory.delete(verdict.seed_entry);
     touched[verdict.seed_entry] = 1'b1;
     if (pending_trib.exists(verdict.seed_entry) && pending_trib[verdict.seed_entry].kind == verdict.kind) begin
       t = pending_trib[verdict.seed_entry];
@@ -478,6 +486,28 @@ module dsync_tb;
       note($sformatf("slip on %s tag %0d", type_name(t.kind), tag));
   endfunction
 
+  // A slot set idle keeps its pointers and frequency word, and the report reads them over a
+  // ring of 256 bits
+  function automatic void check_idle_memory(status_t status, trib t, longint since);
+    int fill;
+    int lo;
+    int hi;
+    if (t.state != RX_LOCKED || core_cycle < since + DRAIN_CYCLES)
+      return;
+    fill = (8 * t.sent - t.rpos) % 256;
+    if (fill < 0)
+      fill += 256;
+    if (status.fill != fill)
+      fail($sformatf("status of slot %0d set idle: fill %0d, expected %0d as left by its %s", status.slot,
+                     status.fill, fill, type_name(t.kind)));
+    if (t.envelope_valid) begin
+      t.freq_bounds(since, since + DRAIN_CYCLES, lo, hi);
+      if (status.freq < lo || status.freq > hi)
+        fail($sformatf("status of slot %0d set idle: frequency word %0d, expected %0d to %0d as left by its %s",
+                       status.slot, status.freq, lo, hi, type_name(t.kind)));
+    end
+  endfunction
+
   function automatic void check_report();
     status_t status;
     bit [1:0] kind;
@@ -525,6 +555,8 @@ module dsync_tb;
       if (!touched[request_slot] && (status.fill != 0 || status.freq != 0 || status.slip || status.overflow))
         fail($sformatf("status of unused slot %0d after reset: fill %0d freq %0d slip %0b overflow %0b, expected all 0",
                        request_slot, status.fill, status.freq, status.slip, status.overflow));
+      if (idle_memory.exists(request_slot))
+        check_idle_memory(status, idle_memory[request_slot], idle_since[request_slot]);
       return;
     end
     if (!rx_by_tag.exists(entry))
@@ -609,6 +641,8 @@ module dsync_tb;
     rx_by_tag.delete();
     drain_by_tag.delete();
     drain_until.delete();
+    idle_memory.delete();
+    idle_since.delete();
     senders.delete();
     cfg_queue.delete();
     for (int s = 0; s < SLOTS; s++)

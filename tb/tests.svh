@@ -65,7 +65,8 @@ task automatic test_workload();
   junk_percent = 20;
 
   for (int s = 0; s < 84; s++)
-    t1.push_back(start_trib(s, TYPE_T1, random_ppm(32.0)));
+    t1.push_back(start_trib(s, TYPE_T1, random_ppm(32.0), $urandom_range(6, 10), $urandom_range(11, 15),
+                            $urandom_range(4, 12)));
   flush_cfg();
   wait_locked(t1, 250.0, "T1 phase");
   set_band(t1, 40);
@@ -79,11 +80,16 @@ task automatic test_workload();
   junk_tags.delete();
   fill_range(63, 127, 1, junk_tags);
   for (int s = 0; s < 63; s++)
-    e1.push_back(start_trib(s, TYPE_E1, random_ppm(50.0)));
+    e1.push_back(start_trib(s, TYPE_E1, random_ppm(50.0), $urandom_range(6, 10), $urandom_range(11, 15),
+                            $urandom_range(4, 12)));
   for (int s = 63; s < 84; s++)
     set_idle(s);
   flush_cfg();
   wait_locked(e1, 250.0, "E1 phase");
+  for (int s = 63; s < 84; s += 5) begin
+    status_t status;
+    request_status(s, status);
+  end
   set_band(e1, 40);
   mark_window(e1);
   start_ns = $realtime;
@@ -136,8 +142,8 @@ task automatic test_justification();
   fill_range(84, 127, 1, junk_tags);
   junk_percent = 10;
   t1 = start_trib(0, TYPE_T1, 12.0, 8, 14, 10);
-  e1 = start_trib(2, TYPE_E1, -30.0, 8, 14, 10);
-  ds3 = start_trib(1, TYPE_DS3, 9.0, 8, 14, 10);
+  e1 = start_trib(2, TYPE_E1, -30.0, 7, 13, 12);
+  ds3 = start_trib(1, TYPE_DS3, 9.0, 9, 12, 13);
   group = '{t1, e1, ds3};
   for (int s = 3; s < 30; s += 3) begin
     group.push_back(start_trib(s, TYPE_T1, random_ppm(32.0)));
@@ -209,9 +215,9 @@ task automatic test_low_fill();
 
   t1.mode = SEND_TRICKLE;
   t1.trickle_level = 2;
+  // A DS3 drains about 10 bits while a byte crosses the FIFO, so it is topped up earlier
   ds3.mode = SEND_TRICKLE;
-  if (!$value$plusargs("ds3_level=%d", ds3.trickle_level))
-    ds3.trickle_level = 24;
+  ds3.trickle_level = 24;
   lowest = 1 << 30;
   highest = 0;
   ds3_lowest = 1 << 30;
@@ -503,6 +509,17 @@ task automatic test_seed();
   end
   wait_us(130.0);
   status_sweep(ds3, 2.0);
+
+  // Seeding a running DS3 again restarts it at the write pointer, wherever that stands
+  repeat (2) begin
+    wait_us(real'($urandom_range(20, 60)));
+    ds3.delete();
+    for (int k = 0; k < 3; k++)
+      ds3.push_back(start_trib(k, TYPE_DS3, -20.0));
+    flush_cfg();
+    wait_locked(ds3, 200.0, "three DS3 seeded again");
+    status_sweep(ds3, 2.0);
+  end
 
   set_idle(0);
   flush_cfg();
@@ -826,60 +843,93 @@ task automatic test_reset_min();
   status_sweep(group, 1.0);
 endtask
 
-// Underflow and overflow on one T1 among others
+// Underflow slips on some tributaries and overflow slips on others, with every slot's alarms read back
 task automatic test_slip();
   trib group[$];
-  trib target;
+  trib starved[$];
+  trib fast[$];
   status_t status;
   real waited;
+  bit busy;
 
   boot(300.0);
-  fill_range(84, 127, 1, junk_tags);
   junk_percent = 10;
-  for (int s = 0; s < 40; s++)
-    if (s != 20)
-      group.push_back(start_trib(s, s % 4 == 0 ? TYPE_E1 : TYPE_T1, random_ppm(32.0)));
-  target = start_trib(20, TYPE_T1, 0.0, 15, 15, 0);
-  group.push_back(target);
+  for (int s = 0; s < SLOTS; s++) begin
+    trib t;
+    if (s % 8 == 1 || s % 8 == 5) begin
+      t = start_trib(s, s % 16 == 1 ? TYPE_E1 : TYPE_T1, random_ppm(32.0));
+    end else if (s % 8 == 0) begin
+      t = start_trib(s, TYPE_T1, 0.0, 15, 15, 0);
+      starved.push_back(t);
+    end else if (s % 8 == 2) begin
+      t = start_trib(s, TYPE_T1, 0.0, 15, 15, 0);
+      fast.push_back(t);
+    end else begin
+      junk_tags.push_back(s);
+      continue;
+    end
+    group.push_back(t);
+  end
   flush_cfg();
   wait_locked(group, 250.0, "start");
-  expect_status(20, TYPE_T1, "target before the slips");
+  expect_status(24, TYPE_T1, "T1 before the slips");
 
-  // Underflow: no input until the store runs dry
-  target.slips_allowed = 1'b1;
-  target.mode = SEND_OFF;
+  // Underflow with no input, overflow with input at twice the line rate, each until its first slip
+  foreach (starved[i]) begin
+    starved[i].slips_allowed = 1'b1;
+    starved[i].mode = SEND_OFF;
+  end
+  foreach (fast[i]) begin
+    fast[i].slips_allowed = 1'b1;
+    fast[i].set_speed(2.0, $realtime);
+  end
   waited = 0.0;
-  while (target.under_slips == 0 && waited < 200.0) begin
+  busy = 1'b1;
+  while (busy && waited < 300.0) begin
     wait_us(2.0);
     waited += 2.0;
+    busy = 1'b0;
+    foreach (starved[i])
+      if (starved[i].mode == SEND_OFF) begin
+        if (starved[i].under_slips > 0) begin
+          starved[i].mode = SEND_RATE;
+          starved[i].rebase($realtime);
+        end else begin
+          busy = 1'b1;
+        end
+      end
+    foreach (fast[i])
+      if (fast[i].speed > 1.0) begin
+        if (fast[i].over_slips > 0)
+          fast[i].set_speed(1.0, $realtime);
+        else
+          busy = 1'b1;
+      end
   end
-  target.mode = SEND_RATE;
-  target.rebase($realtime);
-  if (target.under_slips != 1 || target.over_slips != 0)
-    fail($sformatf("starved T1: %0d underflow and %0d overflow slips, expected 1 and 0", target.under_slips,
-                   target.over_slips));
+  foreach (starved[i])
+    if (starved[i].under_slips != 1 || starved[i].over_slips != 0) begin
+      fail($sformatf("starved T1 %0d: %0d underflow and %0d overflow slips, expected 1 and 0", starved[i].tag,
+                     starved[i].under_slips, starved[i].over_slips));
+      break;
+    end
+  foreach (fast[i])
+    if (fast[i].over_slips != 1 || fast[i].under_slips != 0) begin
+      fail($sformatf("T1 %0d at twice its rate: %0d overflow and %0d underflow slips, expected 1 and 0",
+                     fast[i].tag, fast[i].over_slips, fast[i].under_slips));
+      break;
+    end
+  foreach (group[i])
+    group[i].slips_allowed = 1'b0;
   wait_us(10.0);
-  request_status(20, status);
-  request_status(20, status);
-  request_status(21, status);
 
-  // Overflow: input at twice the line rate until the store is nearly full
-  target.set_speed(2.0, $realtime);
-  waited = 0.0;
-  while (target.over_slips == 0 && waited < 250.0) begin
-    wait_us(2.0);
-    waited += 2.0;
+  // Every slot once, then the slipped ones again with their alarms cleared
+  for (int s = 0; s < SLOTS; s++)
+    request_status(s, status);
+  for (int s = 0; s < SLOTS; s += 8) begin
+    request_status(s, status);
+    request_status(s + 2, status);
   end
-  target.set_speed(1.0, $realtime);
-  if (target.over_slips != 1 || target.under_slips != 1)
-    fail($sformatf("T1 at twice its rate: %0d overflow slips, expected 1", target.over_slips));
-  wait_us(10.0);
-  request_status(20, status);
-  request_status(20, status);
-  request_status(19, status);
-  target.slips_allowed = 1'b0;
-  wait_us(40.0);
-  $display("FIGURE slip_slips %0d", slip_total);
+  $display("FIGURE forced_slips %0d", slip_total);
 endtask
 
 // One DS3, 28 T1 and 21 E1 in the three slot groups
