@@ -90,3 +90,31 @@ place-congestion: $(FLOW_RESULTS)/3_3_place_gp.odb
 
 check-floorplan:
 	CHECK_DB=$(CHECK_DB) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# ---------------------------------------------------------------------------
+# Sign-off of the sources and the bench, and continuous integration
+# ---------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/dsync.toml
+SIGNOFF_BUILD := build/signoff
+
+.PHONY: bench ci-function ci-early ci
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_BUILD)/bench
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,mutants --out $(SIGNOFF_BUILD)/ci-function
+
+ci-early: $(FLOW_RESULTS)/3_3_place_gp.odb
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_BUILD)/ci-early
+
+# Each step runs even when an earlier one fails, and the last line counts them.
+CI_STEPS := ci-function place ci-early check-floorplan
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
