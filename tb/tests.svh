@@ -371,6 +371,16 @@ task automatic test_config();
   flush_cfg();
   expect_status(30, TYPE_T1, "flags on configuration bytes");
 
+  // Back-to-back set type packets, so that words wait in the FIFO while slots are seeded
+  for (int slot = 40; slot < 72; slot++)
+    queue_packet(set_type_packet(slot, slot % 2 == 0 ? TYPE_T1 : TYPE_E1, 8, 14, 8));
+  flush_cfg();
+  expect_status(71, TYPE_E1, "last of 32 set type packets");
+  for (int slot = 40; slot < 72; slot++)
+    set_idle(slot);
+  flush_cfg();
+  expect_status(40, TYPE_IDLE, "first of 32 slots set idle");
+
   // DS3 rules
   queue_packet(set_type_packet(3, TYPE_DS3, 8, 14, 8));
   flush_cfg();
@@ -512,11 +522,12 @@ task automatic test_seed();
 
   // Seeding a running DS3 again restarts it at the write pointer, wherever that stands
   repeat (2) begin
-    wait_us(real'($urandom_range(20, 60)));
     ds3.delete();
-    for (int k = 0; k < 3; k++)
+    for (int k = 0; k < 3; k++) begin
+      wait_us(real'($urandom_range(5, 40)));
       ds3.push_back(start_trib(k, TYPE_DS3, -20.0));
-    flush_cfg();
+      flush_cfg();
+    end
     wait_locked(ds3, 200.0, "three DS3 seeded again");
     status_sweep(ds3, 2.0);
   end
@@ -858,10 +869,10 @@ task automatic test_slip();
     trib t;
     if (s % 8 == 1 || s % 8 == 5) begin
       t = start_trib(s, s % 16 == 1 ? TYPE_E1 : TYPE_T1, random_ppm(32.0));
-    end else if (s % 8 == 0) begin
+    end else if (s % 8 == 2) begin
       t = start_trib(s, TYPE_T1, 0.0, 15, 15, 0);
       starved.push_back(t);
-    end else if (s % 8 == 2) begin
+    end else if (s % 8 == 0) begin
       t = start_trib(s, TYPE_T1, 0.0, 15, 15, 0);
       fast.push_back(t);
     end else begin
@@ -872,7 +883,7 @@ task automatic test_slip();
   end
   flush_cfg();
   wait_locked(group, 250.0, "start");
-  expect_status(24, TYPE_T1, "T1 before the slips");
+  expect_status(26, TYPE_T1, "T1 before the slips");
 
   // Underflow with no input, overflow with input at twice the line rate, each until its first slip
   foreach (starved[i]) begin
@@ -922,12 +933,14 @@ task automatic test_slip();
     group[i].slips_allowed = 1'b0;
   wait_us(10.0);
 
-  // Every slot once, then the slipped ones again with their alarms cleared
+  // Every slot once, each after some other slot's capture, then the slipped ones again with their
+  // alarms cleared
+  request_status(3, status);
   for (int s = 0; s < SLOTS; s++)
     request_status(s, status);
   for (int s = 0; s < SLOTS; s += 8) begin
-    request_status(s, status);
     request_status(s + 2, status);
+    request_status(s, status);
   end
   $display("FIGURE forced_slips %0d", slip_total);
 endtask
