@@ -17,6 +17,8 @@ FLOW_BUILD := $(CURDIR)/build/flow
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 
 FLOW_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/dsync/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/dsync/$(FLOW_VARIANT)
+FLOW_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/dsync/$(FLOW_VARIANT)
 FLOW_STAMPS := $(FLOW_BUILD)/stamps/$(FLOW_VARIANT)
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -33,6 +35,9 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/post_floorplan.tcl \
 	flow/macros.tcl flow/scan_replace.tcl flow/pins.tcl flow/tracks.tcl \
 	flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl
+CTS_INPUTS = flow/cts.mk flow/clock_roots.tcl flow/post_cts.tcl flow/skew_schedule.tcl \
+	constraints/shift.sdc
+ROUTE_INPUTS = flow/route.mk flow/global_route_layers.tcl flow/global_route_slack.tcl flow/route_gate.tcl
 
 # Rewrite a stamp only when the hashes differ, so that its time moves
 # only with the content.
@@ -51,11 +56,20 @@ $(FLOW_STAMPS)/floorplan: FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS))
 $(FLOW_STAMPS)/place: FORCE
 	$(call stamp,$(PLACE_INPUTS))
+$(FLOW_STAMPS)/cts: FORCE
+	$(call stamp,$(CTS_INPUTS))
+$(FLOW_STAMPS)/route: FORCE
+	$(call stamp,$(ROUTE_INPUTS))
 
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place cts grt route final gds
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_3_place_gp.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
 
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -66,9 +80,29 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floo
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts
+	$(ORFS) do-cts
+
+# Global route repairs timing and antennas. Detailed routing then starts
+# only from a global route without overflow and with setup nearly met,
+# which the gate in flow/route_gate.tcl judges from the global-route log.
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
 # Placed timing in mode func, a picture of the placement, and the
 # floorplan and scan check
-FLOW_REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/dsync/$(FLOW_VARIANT)
 CHECK_DB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 PDK_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -88,8 +122,64 @@ place-congestion: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_congestion.tcl RUN_LOG_NAME_STEM=3_place_congestion \
 		> $(FLOW_REPORTS)/3_place_congestion.log
 
+# The constraint check reads the kit's Liberty through the flow's
+# settings, so both run inside the flow's environment, one session for
+# each mode. Every part runs, and any failure fails the target.
 check-floorplan:
-	CHECK_DB=$(CHECK_DB) openroad -no_splash -exit scripts/check_floorplan.tcl
+	@failed=0; \
+	CHECK_DB=$(abspath $(CHECK_DB)) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+		RUN_LOG_NAME_STEM=check_floorplan || failed=1; \
+	for mode in func shift; do \
+	  CHECK_DB=$(abspath $(CHECK_DB)) CHECK_MODE=$$mode $(ORFS) run \
+	    RUN_SCRIPT=$(CURDIR)/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints_$$mode \
+	    || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# Clock targets after the tree and after routing, the skew schedule and
+# the hold-buffer budget
+CLOCK_CHECKS := check-clocks-cts check-clocks-final skew-schedule hold-buffers
+.PHONY: $(CLOCK_CHECKS) layout-image
+check-clocks-cts: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=check_clocks_cts \
+		CHECK_DB=$< CHECK_SPEF=
+
+check-clocks-final: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=check_clocks_final \
+		CHECK_DB=$< CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef
+
+skew-schedule: $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/skew_schedule.tcl RUN_LOG_NAME_STEM=skew_schedule \
+		CHECK_CTS_DB=$(FLOW_RESULTS)/4_cts.odb CHECK_DB=$(FLOW_RESULTS)/6_final.odb \
+		CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef SCHEDULE_TABLE=$(CURDIR)/runs/skew_schedule.rst
+
+hold-buffers: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers \
+		CHECK_DB=$< CHECK_PLACED_DB=$(FLOW_RESULTS)/3_place.odb
+
+layout-image: $(FLOW_RESULTS)/6_final.odb
+	klayout -b -r flow/layout_image.py -rd def_file=$(FLOW_RESULTS)/6_final.def \
+		-rd lef_files="$(PDK_LEFS)" -rd png_file=$(FLOW_REPORTS)/6_final.png
+
+# ---------------------------------------------------------------------------
+# Hand-off views under build/views
+# ---------------------------------------------------------------------------
+
+VIEWS := $(CURDIR)/build/views
+VIEW_CORNERS := slow fast typ
+
+.PHONY: views
+views: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/dsync.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/dsync.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/dsync.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_abstract \
+		VIEWS_DIR=$(VIEWS) VIEW_PART=abstract
+	for corner in $(VIEW_CORNERS); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEWS_DIR=$(VIEWS) VIEW_PART=timing VIEW_CORNER=$$corner CORNERS=$$corner || exit 1; \
+	done
 
 # ---------------------------------------------------------------------------
 # Sign-off of the sources and the bench, and continuous integration

@@ -42,3 +42,4 @@ include $(FLOW_SCRIPTS)/synth.mk
 include $(FLOW_SCRIPTS)/floorplan.mk
 include $(FLOW_SCRIPTS)/place.mk
 include $(FLOW_SCRIPTS)/cts.mk
+include $(FLOW_SCRIPTS)/route.mk

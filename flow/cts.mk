@@ -1,6 +1,20 @@
 # Clock tree
 
+# The kit's fanout limit of 8 holds on clock nets too, so a leaf cluster
+# takes 8 sinks at most. CTS_ARGS replaces the flow's separate settings,
+# so each of them is given here as a flag.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+	-distance_between_buffers 100 -root_buf sg13g2_buf_16 \
+	-buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -repair_clock_nets
+
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_roots.tcl
+
 # Timing repair runs in our hook, after the constraints are read again
 # with the tree built.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# Hold is repaired at both corners with a margin, since 30 ps of margin
+# in the flow left nothing at sign-off on this kit.
+export HOLD_SLACK_MARGIN = 0.08
+export SETUP_SLACK_MARGIN = 0.05

@@ -549,6 +549,29 @@ if {$stitched == 0} {
     }
 }
 
+# Placement, legalized in this session only: global placement leaves the
+# standard cells off the rows, so the check sees the legalizer's result,
+# the SRAMs included.
+if {[catch {detailed_placement} message]} {
+    fail "detailed placement of the standard cells failed: $message"
+} else {
+    set violations [check_placement -verbose]
+    if {$violations == 0} {
+        pass "placement legal after legalization, SRAMs included"
+    } else {
+        fail "check_placement finds $violations violations"
+    }
+}
+
+# Supply nets
+foreach net_name {VDD VSS} {
+    if {[catch {check_power_grid -net $net_name} message]} {
+        fail "check_power_grid -net $net_name: $message"
+    } else {
+        pass "check_power_grid -net $net_name: every supply pin reaches the grid"
+    }
+}
+
 if {$failures} {
     puts "check_floorplan: $failures failures"
     exit 1
