@@ -1,4 +1,4 @@
-// Reference model of dsync at its ports, written from the interface specification
+// Reference model of dsync as seen at its ports
 `timescale 1ns/1ps
 package dsync_model;
 

@@ -159,7 +159,8 @@ task automatic wait_until_ready();
   line_accepting = 1'b1;
 endtask
 
-// Line reset alone; stream bytes pause around it so that none is in flight when the FIFO clears
+// Line reset alone. Stream bytes pause three edges ahead, because beats sampled at the two edges
+// before the fall can be lost with the FIFO contents, and garbage follows, which must be dropped.
 task automatic line_reset(real low_ns, real fall_offset_ns, bit junk);
   longint rise_edge;
   real fall_ns;
@@ -170,8 +171,6 @@ task automatic line_reset(real low_ns, real fall_offset_ns, bit junk);
   rst_line_n = 1'b0;
   line_accepting = 1'b0;
   decoder.clear();
-  @(posedge clk_line);
-  #1.0;
   junk_live = junk;
   #(fall_ns + low_ns - $realtime);
   rst_line_n = 1'b1;

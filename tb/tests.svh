@@ -598,6 +598,12 @@ task automatic test_core_reset();
   queue_packet(set_type_packet(41, TYPE_T1, 8, 14, 8));
   send_now();
 
+  // Input is accepted no earlier than 4.62 us after the rise
+  while ($realtime < core_rise_ns + 4300.0)
+    @(posedge clk_line);
+  queue_packet(set_type_packet(44, TYPE_T1, 8, 14, 8));
+  send_now();
+
   // From 5 us after the rise input is accepted, and a packet starts in the first cycle
   junk_tags.delete();
   fill_range(84, 127, 1, junk_tags);
@@ -618,6 +624,7 @@ task automatic test_core_reset();
   expect_status(40, TYPE_IDLE, "packet during initialization");
   expect_status(41, TYPE_IDLE, "packet during initialization");
   expect_status(43, TYPE_IDLE, "packet cut by the core reset");
+  expect_status(44, TYPE_IDLE, "packet ending 4.6 us after the rise");
   expect_status(0, TYPE_IDLE, "T1 slot 0 after the core reset");
   expect_status(83, TYPE_IDLE, "T1 slot 83 after the core reset");
   expect_status(127, TYPE_IDLE, "slot 127 after the core reset");
@@ -681,7 +688,7 @@ task automatic test_line_reset();
   end
   flush_cfg();
   added.push_back(start_trib(91, TYPE_E1, 30.0));
-  line_reset(2000.0, 20.0, 1'b1);
+  line_reset(2000.0, 5.0, 1'b1);
   for (int i = 2; i < 4; i++) begin
     beat_t beat;
     beat = NO_BEAT;
@@ -750,8 +757,6 @@ task automatic reset_at_phase(bit core, bit line, real offset_ns, int slot);
     core_reset_fall();
   line_accepting = 1'b0;
   decoder.clear();
-  @(posedge clk_line);
-  #1.0;
   junk_live = line && !core;
   #(fall_ns + RESET_MIN_NS - $realtime);
   if (line)
@@ -829,20 +834,20 @@ task automatic test_reset_min();
 
   step_ns = 2.0 * core_half_ns;
   for (int k = 0; k < 6; k++) begin
-    reset_at_phase(1'b0, 1'b1, 0.5 + step_ns * k, 20 + k);
+    reset_at_phase(1'b0, 1'b1, 2.0 + step_ns * k, 20 + k);
     wait_us(3.0);
   end
   expect_status(64, TYPE_E1, "E1 slot 64 after the line resets");
 
   for (int k = 0; k < 6; k++) begin
-    reset_at_phase(1'b1, 1'b0, 0.5 + step_ns * k, 30 + k);
+    reset_at_phase(1'b1, 1'b0, 2.0 + step_ns * k, 30 + k);
     expect_status(0, TYPE_IDLE, "T1 slot 0 after a core reset");
     request_status(1, status);
     fresh.delete();
     fresh.push_back(start_trib(10 + k, TYPE_T1, 0.0));
     flush_cfg();
     expect_status(10 + k, TYPE_T1, "T1 set after a core reset");
-    reset_at_phase(1'b1, 1'b1, 0.5 + step_ns * k, 40 + k);
+    reset_at_phase(1'b1, 1'b1, 2.0 + step_ns * k, 40 + k);
     expect_status(10 + k, TYPE_IDLE, "T1 after both resets");
   end
 
