@@ -1,4 +1,4 @@
-// Stimulus and wait tasks shared by the runs
+// Stimulus and wait tasks common to the runs
 
 task automatic wait_cycles(int count);
   repeat (count) @(posedge clk_core);
