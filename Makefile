@@ -35,8 +35,8 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/post_floorplan.tcl \
 	flow/macros.tcl flow/scan_replace.tcl flow/pins.tcl flow/tracks.tcl \
 	flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl
-CTS_INPUTS = flow/cts.mk flow/clock_roots.tcl flow/post_cts.tcl flow/skew_schedule.tcl \
-	constraints/shift.sdc
+CTS_INPUTS = flow/cts.mk flow/clock_roots.tcl flow/post_cts.tcl flow/balance_leaves.tcl flow/skew_schedule.tcl \
+	scripts/clock_sinks.tcl constraints/shift.sdc
 ROUTE_INPUTS = flow/route.mk flow/global_route_layers.tcl flow/global_route_slack.tcl flow/route_gate.tcl
 
 # Rewrite a stamp only when the hashes differ, so that its time moves
@@ -137,25 +137,44 @@ check-floorplan:
 	test $$failed -eq 0
 
 # Clock targets after the tree and after routing, the skew schedule and
-# the hold-buffer budget
+# the hold-buffer budget. The clock check runs one session for each mode
+# and corner, so that no corner's arrivals mix with another's.
 CLOCK_CHECKS := check-clocks-cts check-clocks-final skew-schedule hold-buffers
 .PHONY: $(CLOCK_CHECKS) layout-image
+define check_clocks
+	@failed=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  CHECK_DB=$(1) CHECK_SPEF=$(2) CHECK_MODE=$$mode CHECK_CORNER=$$corner $(ORFS) run \
+	    RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=check_clocks_$(3)_$${mode}_$$corner \
+	    || failed=1; \
+	done; done; \
+	test $$failed -eq 0
+endef
+
 check-clocks-cts: $(FLOW_RESULTS)/4_cts.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=check_clocks_cts \
-		CHECK_DB=$< CHECK_SPEF=
+	$(call check_clocks,$<,,cts)
 
 check-clocks-final: $(FLOW_RESULTS)/6_final.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=check_clocks_final \
-		CHECK_DB=$< CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef
+	$(call check_clocks,$<,$(FLOW_RESULTS)/6_final.spef,final)
 
 skew-schedule: $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/6_final.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/skew_schedule.tcl RUN_LOG_NAME_STEM=skew_schedule \
-		CHECK_CTS_DB=$(FLOW_RESULTS)/4_cts.odb CHECK_DB=$(FLOW_RESULTS)/6_final.odb \
-		CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef SCHEDULE_TABLE=$(CURDIR)/runs/skew_schedule.rst
+	@failed=0; \
+	for corner in slow fast; do \
+	  for stage in cts final; do \
+	    if [ $$stage = cts ]; then db=$(FLOW_RESULTS)/4_cts.odb; spef=; \
+	    else db=$(FLOW_RESULTS)/6_final.odb; spef=$(FLOW_RESULTS)/6_final.spef; fi; \
+	    CHECK_DB=$$db CHECK_SPEF=$$spef CHECK_STAGE=$$stage CHECK_CORNER=$$corner \
+	      SCHEDULE_OUT=$(FLOW_REPORTS)/skew_schedule_$${stage}_$$corner.txt $(ORFS) run \
+	      RUN_SCRIPT=$(CURDIR)/scripts/skew_schedule.tcl RUN_LOG_NAME_STEM=skew_schedule_$${stage}_$$corner \
+	      || failed=1; \
+	  done; \
+	done; \
+	tclsh scripts/skew_table.tcl $(FLOW_REPORTS) runs/skew_schedule.rst || failed=1; \
+	test $$failed -eq 0
 
 hold-buffers: $(FLOW_RESULTS)/6_final.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers \
-		CHECK_DB=$< CHECK_PLACED_DB=$(FLOW_RESULTS)/3_place.odb
+	CHECK_DB=$< HOLD_TABLE=$(CURDIR)/runs/hold_buffers.rst $(ORFS) run \
+		RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers
 
 layout-image: $(FLOW_RESULTS)/6_final.odb
 	klayout -b -r flow/layout_image.py -rd def_file=$(FLOW_RESULTS)/6_final.def \

@@ -4,7 +4,7 @@
 # takes 8 sinks at most. CTS_ARGS replaces the flow's separate settings,
 # so each of them is given here as a flag.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-	-distance_between_buffers 100 -root_buf sg13g2_buf_16 \
+	-distance_between_buffers 200 -root_buf sg13g2_buf_16 \
 	-buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -repair_clock_nets
 
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_roots.tcl
@@ -18,3 +18,14 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # in the flow left nothing at sign-off on this kit.
 export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.05
+
+# Trunks: clk_core from its west pin to the centre of its sinks, clk_scan
+# to the line mux
+export DSYNC_TRUNK_CELL = sg13g2_buf_16
+export DSYNC_TRUNK_SPACING = 300
+
+# Leaf padding after the tree: one buffer a round on every leaf net whose
+# sinks arrive more than the tolerance (ns) ahead of their tree's mean
+export DSYNC_PAD_CELL = sg13g2_buf_2
+export DSYNC_PAD_TOLERANCE = 0.08
+export DSYNC_PAD_ROUNDS = 6

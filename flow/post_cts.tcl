@@ -8,6 +8,9 @@ set ::clock_tree_built 1
 source $::env(FLOW_CONSTRAINTS)/flow.sdc
 estimate_parasitics -placement
 
+source $::env(FLOW_SCRIPTS)/balance_leaves.tcl
+
+set ::skew_build 1
 source $::env(FLOW_SCRIPTS)/skew_schedule.tcl
 estimate_parasitics -placement
 

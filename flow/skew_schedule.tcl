@@ -1,17 +1,23 @@
 # Skew schedule: intentional clock offsets, built after the tree
 
-# Each entry names the offset, the sinks that it moves and the buffer
-# that builds it. The schedule is empty while placed and tree timing show
-# that no path needs an offset; runs/skew_schedule.rst gives the slack
-# that shows it.
-set ::skew_offsets {}
+# Each offset names its clock pins (instance pattern and pin), the path
+# that it serves, its planned arrival against the tree's mean at the slow
+# and fast corners, and whether it is built. An offset is built only where
+# timing with the tree shows that its path needs it; runs/skew_schedule.rst
+# gives the slack behind each decision.
+set ::skew_schedule {
+    {es_banks {^es_bank[0-3][./]macro$} B_CLK
+        "store read, bank DOUT to the V3 capture registers" -0.30 -0.15 0}
+    {v1_capture {^u_out_calendar[./]capture_(read_pointer|phase|running|freq|write_pointer|events)} CLK
+        "NCO update, V1 capture registers to the V2 registers and the nco_state write" -0.25 -0.12 0}
+}
 
-foreach offset $::skew_offsets {
-    lassign $offset name pattern cell
-    set pins [get_pins $pattern]
-    if {![llength $pins]} {
-        utl::error FLW 941 "skew offset $name matches no clock pin"
+# A built offset moves its clock pins up the tree, to the net of the
+# buffer whose arrival lies closest to the planned one.
+if {[info exists ::skew_build] && $::skew_build} {
+    foreach offset $::skew_schedule {
+        lassign $offset name pattern pin_name path planned_slow planned_fast built
+        if {!$built} continue
+        utl::error FLW 942 "skew offset $name is marked built, but no builder is written yet"
     }
-    insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name skew_$name -net_name skew_$name
-    puts "Skew offset $name: [llength $pins] clock pins behind $cell"
 }
