@@ -23,10 +23,11 @@ was fixed as stated. The last column names the testbench run
        collision handling, so the two bits sent are undefined in silicon,
        while the ideal model returns the old word.
      - high
-     - The calendar drives its two read addresses in the cycle before the
-       read, and the writer holds a store write that matches either one for
-       one cycle. Consecutive calendar visits serve different tributaries,
-       so one cycle always suffices.
+     - The calendar tells the writer, from registers and two edges ahead,
+       which tributary's store it reads, and the writer holds any store
+       write to that tributary at that edge for one cycle. Consecutive
+       calendar visits serve different tributaries, so one cycle always
+       suffices.
      - assertion in ``sram_2p_512x16``; ``low_fill``
    * - R2
      - A positive justification without a byte is lost when FIFO words are

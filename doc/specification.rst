@@ -182,7 +182,7 @@ the FIFO does not fill behind the writer.
    * - C2
      - registered for the writes: new event count (+1 for a negative, -1 for a positive justification, no change for both), new write pointer (wrapping at 32 or 896) when a byte is present, store bank, address, lane and byte
    * - C3
-     - ``wptr_ram`` A writes the entry; the store write goes to its bank unless the calendar reads the same bank and address at this edge
+     - ``wptr_ram`` A writes the entry; the store write goes to its bank unless the calendar reads the same tributary's store at this edge
    * - C4
      - a held store write completes; the next word can be accepted
 
@@ -193,14 +193,25 @@ write, but it still takes its four cycles. A T1 or E1 uses only the low five
 bits of its write pointer, so a pointer above 31 left on entries 0 to 2 by an
 earlier DS3 does no harm, and the next byte brings it back into range.
 
-The hold compares the pending store write with the calendar's
-``es_read_enable`` and ``es_read_addr`` in the same cycle and drops the bank's
-write enable on a match. The calendar never reads one store word in two
-consecutive cycles (successive visits serve different tributaries), so one
-cycle of hold always suffices. The writer asserts this, and the bank wrapper
-asserts that a write and a read of one address never meet. A held write
-still lands before any visit that counts its byte: that visit reads
-``wptr_ram`` at C3 or later and the store two edges after that.
+The hold is decided at C2 from registers, so that the banks' write enables
+at C3 come straight from the writer's flops. In the cycle before C2 the
+calendar's read stage gives the entry of the visit whose store it reads at C3
+(``store_entry``) and whether that visit is active and not being seeded
+(``store_visit``). When that entry is the word's tag, the store write is held
+for one cycle. This holds every write to a tributary whose store is read at
+C3, which is more than the writes that really meet a read, because the
+calendar reads only two words of the store and only for a running entry.
+
+A type change can pass store words from one entry to another. The new
+entry's first byte is written at C3 four edges after the table write at the
+earliest, when the last visit that saw the old type has already read its
+words, and the new entry reads its store only once it is running, long after
+the old entry's last byte. So a write and a read of one word always belong to
+one entry. Successive visits serve different tributaries, so one cycle of
+hold always suffices. The writer asserts this, and the bank wrapper asserts
+that a write and a read of one address never meet. A held write still lands
+before any visit that counts its byte: that visit reads ``wptr_ram`` at C3
+or later and the store two edges after that.
 
 Output calendar
 ---------------
@@ -271,8 +282,9 @@ an earlier DS3 are harmless. A seeded T1 or E1 entry has ``rp`` bits 12:8 at
 The words read at V2 are the word that holds bit ``rp`` and the next word of
 the store, which hold every bit that can be sent. They are read only for a
 running entry that is not being seeded. The read addresses depend only on
-the captured read pointer, and the calendar drives them during the cycle
-before E2, which is when the writer compares them with its pending write.
+the captured read pointer and are driven during the cycle before E2. The
+writer's hold takes the visit's entry and a flag for an active visit without
+a pending seed from the read-stage registers, in the cycle before E1.
 Where ``rp`` lies in the last word of a DS3 slot, the next word is word 0 of
 slot ``k + 3 * ((j + 1) mod 28)``. In the output stage the four bank words
 form a ring of 64 bits in which bit ``q`` of the store lies at ``q mod 64``,

@@ -116,6 +116,8 @@ module dsync #(
   logic [3:0]          es_read_enable;
   logic [35:0]         es_read_addr;
   logic [63:0]         es_read_data;
+  logic                store_visit;
+  logic [6:0]          store_entry;
   logic [3:0]          es_write_enable;
   logic [35:0]         es_write_addr;
   logic [15:0]         es_write_data;
@@ -302,8 +304,8 @@ module dsync #(
     .wptr_write      (wptr_write),
     .wptr_write_addr (wptr_write_addr),
     .wptr_write_data (wptr_write_data),
-    .es_read_enable  (es_read_enable),
-    .es_read_addr    (es_read_addr),
+    .store_visit     (store_visit),
+    .store_entry     (store_entry),
     .es_write_enable (es_write_enable),
     .es_write_addr   (es_write_addr),
     .es_write_data   (es_write_data),
@@ -341,6 +343,8 @@ module dsync #(
     .es_read_enable   (es_read_enable),
     .es_read_addr     (es_read_addr),
     .es_read_data     (es_read_data),
+    .store_visit      (store_visit),
+    .store_entry      (store_entry),
     .visit_valid      (visit_valid),
     .visit_slot       (visit_slot),
     .visit_entry      (visit_entry),

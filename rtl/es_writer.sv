@@ -2,8 +2,8 @@
 // write-pointer table in a 512-address sweep and then reports ready. Each
 // FIFO word then runs four cycles: read of the tributary's wptr_ram entry,
 // capture, new pointer and event count with the store address, and the
-// writes. A store write that meets a calendar read of the same bank word is
-// held for one cycle.
+// writes. A store write to the tributary whose store the calendar reads at
+// the same edge is held for one cycle.
 module es_writer #(
   parameter int SLOTS = 128
 ) (
@@ -26,8 +26,8 @@ module es_writer #(
   output logic                wptr_write,
   output logic [7:0]          wptr_write_addr,
   output logic [15:0]         wptr_write_data,
-  input  logic [3:0]          es_read_enable,
-  input  logic [35:0]         es_read_addr,
+  input  logic                store_visit,
+  input  logic [6:0]          store_entry,
   output logic [3:0]          es_write_enable,
   output logic [35:0]         es_write_addr,
   output logic [15:0]         es_write_data,
@@ -108,21 +108,22 @@ module es_writer #(
     end
   end
 
-  // C3 store write with the hold against the calendar's read
+  // C3 store write, held for one cycle when the calendar reads the same
+  // tributary's store at C3
   logic       store_pending;
+  logic       store_hold;
   logic [8:0] store_addr;
   logic [1:0] store_bank;
   logic [1:0] lane_mask;
   logic [7:0] store_data;
-  logic [3:0] collide;
-  logic       held_collide;
+  logic       store_meets;
+
+  assign store_meets = store_visit && store_entry == tag;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    assign collide[b] = es_read_enable[b] && es_read_addr[b*9 +: 9] == store_addr;
-    assign es_write_enable[b] = init_busy || (store_pending && store_bank == 2'(b) && !collide[b]);
+    assign es_write_enable[b] = init_busy || (store_pending && store_bank == 2'(b) && !store_hold);
   end
 
-  assign held_collide = collide[store_bank];
   assign es_write_addr = {4{store_addr}};
   assign es_write_data = {2{store_data}};
   assign es_write_mask = {{8{lane_mask[1]}}, {8{lane_mask[0]}}};
@@ -153,6 +154,7 @@ module es_writer #(
       wptr_write_addr <= '0;
       wptr_write_data <= '0;
       store_pending <= 1'b0;
+      store_hold <= 1'b0;
       store_addr <= '0;
       store_bank <= '0;
       lane_mask <= 2'b11;
@@ -196,9 +198,10 @@ module es_writer #(
 
       if (stage1) begin
         store_pending <= keep && present;
-      end else if (!held_collide) begin
+      end else if (!store_hold) begin
         store_pending <= 1'b0;
       end
+      store_hold <= stage1 && keep && present && store_meets;
 
       if (stage1 && keep && present) begin
         store_addr <= {store_slot, pointer[4:3]};
@@ -207,10 +210,10 @@ module es_writer #(
         store_data <= data;
       end
 
-      // One cycle of hold is enough, as the calendar never reads one store
-      // word in two consecutive cycles.
-      assert (!(store_pending && word_ready && held_collide))
-        else $error("store write held for a second cycle");
+      // One cycle of hold is enough, as consecutive visits serve different
+      // tributaries.
+      assert (!(store_hold && store_meets))
+        else $error("store write of tributary %0d would be held twice", tag);
       assert (!(wptr_read && wptr_write))
         else $error("wptr_ram port A read and write in one cycle");
     end

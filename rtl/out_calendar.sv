@@ -48,10 +48,12 @@ module out_calendar #(
   input  logic [7:0]         wptr_write_addr,
   input  logic [15:0]        wptr_write_data,
 
-  // Elastic-store banks port B
+  // Elastic-store banks port B, and the store read two edges ahead
   output logic [3:0]         es_read_enable,
   output logic [35:0]        es_read_addr,
   input  logic [63:0]        es_read_data,
+  output logic               store_visit,
+  output logic [6:0]         store_entry,
 
   // Visit record
   output logic               visit_valid,
@@ -171,6 +173,7 @@ module out_calendar #(
   logic [1:0]  read_type;
   logic [6:0]  read_entry;
   logic        read_seed;
+  logic        read_store;
   logic        wptr_bypass;
   logic [15:0] wptr_bypass_data;
   logic        freq_bypass;
@@ -183,6 +186,7 @@ module out_calendar #(
       read_type <= TYPE_IDLE;
       read_entry <= 7'd0;
       read_seed <= 1'b0;
+      read_store <= 1'b0;
       wptr_bypass <= 1'b0;
       wptr_bypass_data <= 16'd0;
       freq_bypass <= 1'b0;
@@ -193,12 +197,19 @@ module out_calendar #(
       read_type <= lookup_type;
       read_entry <= lookup_entry;
       read_seed <= lookup_seed;
+      read_store <= lookup_active && !lookup_seed;
       wptr_bypass <= wptr_write && wptr_write_addr == wptr_read_addr;
       wptr_bypass_data <= wptr_write_data;
       freq_bypass <= freq_write && freq_write_addr == freq_read_addr;
       freq_bypass_data <= freq_write_data[19:0];
     end
   end
+
+  // The writer holds a store write to this entry at the bank-read edge. The
+  // visit reads the store only if the entry turns out to be running, so the
+  // hold is a superset of the real meetings.
+  assign store_visit = read_store;
+  assign store_entry = read_entry;
 
   // Capture
   logic        capture_valid;
