@@ -35,7 +35,7 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/post_floorplan.tcl \
 	flow/macros.tcl flow/scan_replace.tcl flow/pins.tcl flow/tracks.tcl \
 	flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl
-CTS_INPUTS = flow/cts.mk flow/clock_roots.tcl flow/post_cts.tcl flow/balance_leaves.tcl flow/skew_schedule.tcl \
+CTS_INPUTS = flow/cts.mk flow/clock_roots.tcl flow/post_cts.tcl flow/balance_leaves.tcl \
 	scripts/clock_sinks.tcl constraints/shift.sdc
 ROUTE_INPUTS = flow/route.mk flow/global_route_layers.tcl flow/global_route_slack.tcl flow/route_gate.tcl
 
@@ -193,11 +193,15 @@ views: $(FLOW_RESULTS)/6_final.gds
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/dsync.gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/dsync.v
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/dsync.spef
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_abstract \
-		VIEWS_DIR=$(VIEWS) VIEW_PART=abstract
+	VIEWS_DIR=$(VIEWS) VIEW_PART=abstract $(ORFS) run \
+		RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_abstract
+	for mode in func shift; do \
+	  VIEWS_DIR=$(VIEWS) VIEW_PART=sdc VIEW_MODE=$$mode $(ORFS) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode || exit 1; \
+	done
 	for corner in $(VIEW_CORNERS); do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEWS_DIR=$(VIEWS) VIEW_PART=timing VIEW_CORNER=$$corner CORNERS=$$corner || exit 1; \
+	  VIEWS_DIR=$(VIEWS) VIEW_PART=timing VIEW_CORNER=$$corner $(ORFS) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
 # ---------------------------------------------------------------------------
@@ -224,6 +228,30 @@ ci:
 	for step in $(CI_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ---------------------------------------------------------------------------
+# Whole sign-off: the flow to GDS and the views, the sign-off command's
+# whole run, and our own checks of what it does not measure
+# ---------------------------------------------------------------------------
+
+include mk/verify.mk
+
+SIGNOFF_OWN := check-floorplan check-clocks-cts check-clocks-final skew-schedule hold-buffers \
+	verify-final
+SIGNOFF_STEPS := gds views $(SIGNOFF_OWN) signoff-run
+
+.PHONY: signoff signoff-run
+signoff-run: $(FLOW_RESULTS)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_BUILD)/dsync
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -3,7 +3,10 @@
 # The kit's fanout limit of 8 holds on clock nets too, so a leaf cluster
 # takes 8 sinks at most. CTS_ARGS replaces the flow's separate settings,
 # so each of them is given here as a flag.
+# The clock gates and SRAM clock pins form the builder's macro tree, whose
+# clusters we keep local as well.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+	-macro_clustering_size 4 -macro_clustering_max_diameter 150 \
 	-distance_between_buffers 200 -root_buf sg13g2_buf_16 \
 	-buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -repair_clock_nets
 
@@ -22,7 +25,7 @@ export SETUP_SLACK_MARGIN = 0.05
 # Trunks: clk_core from its west pin to the centre of its sinks, clk_scan
 # to the line mux
 export DSYNC_TRUNK_CELL = sg13g2_buf_16
-export DSYNC_TRUNK_SPACING = 300
+export DSYNC_TRUNK_SPACING = 450
 
 # Leaf padding after the tree: one buffer a round on every leaf net whose
 # sinks arrive more than the tolerance (ns) ahead of their tree's mean

@@ -9,9 +9,6 @@ source $::env(FLOW_CONSTRAINTS)/flow.sdc
 estimate_parasitics -placement
 
 source $::env(FLOW_SCRIPTS)/balance_leaves.tcl
-
-set ::skew_build 1
-source $::env(FLOW_SCRIPTS)/skew_schedule.tcl
 estimate_parasitics -placement
 
 proc report_corner_slack {title} {

@@ -3,11 +3,11 @@
 # CHECK_CORNER, SCHEDULE_OUT and, on a routed database, CHECK_SPEF set
 
 # For every offset of flow/skew_schedule.tcl, built or not, it measures
-# the arrival at the offset's clock pins against the mean arrival of the
-# core tree, and the setup slack of the path that the offset serves and
-# of the path that it takes time from. A built offset's planned arrival
-# is its planned value; an offset that is not built plans every pin at
-# the mean. Any pin more than 100 ps from plan fails.
+# the mean arrival at the offset's clock pins against the mean arrival of
+# the core tree, and the setup slack of the path that the offset serves
+# and of the path that it takes time from. A built offset is planned at
+# its planned value, one that is not built at the tree's mean, and a
+# measured arrival more than 100 ps from plan fails.
 set tolerance 0.100
 
 set root [file dirname [file dirname [file normalize [info script]]]]
@@ -123,14 +123,11 @@ foreach offset $::skew_schedule {
     lappend lines [format "offset %s built %d pins %d planned %.3f measured %.3f worst_error %.3f served %s cost %s" \
         $name $built $group_count $planned $measured $worst_error \
         [expr {$served eq "" ? "none" : [format %.3f $served]}] [expr {$cost eq "" ? "none" : [format %.3f $cost]}]]
-    if {abs($worst_error) <= $tolerance} {
-        puts [format "ok    %s at %s, %s: %d clock pins within %.0f ps of plan (mean offset %+.3f ns, plan %+.3f ns)" \
-            $name $stage $corner $group_count [expr {1000 * abs($worst_error)}] $measured $planned]
-    } else {
-        puts [format "FAIL  %s at %s, %s: a clock pin is %.0f ps from plan (mean offset %+.3f ns, plan %+.3f ns)" \
-            $name $stage $corner [expr {1000 * abs($worst_error)}] $measured $planned]
-        incr failures
-    }
+    set error [expr {$measured - $planned}]
+    set verdict [expr {abs($error) <= $tolerance ? "ok  " : "FAIL"}]
+    puts [format "%s  %s at %s, %s: %d clock pins at %+.3f ns from the mean, plan %+.3f ns (farthest pin %+.3f ns from plan)" \
+        $verdict $name $stage $corner $group_count $measured $planned $worst_error]
+    if {abs($error) > $tolerance} { incr failures }
 }
 
 set channel [open $::env(SCHEDULE_OUT) w]

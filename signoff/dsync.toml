@@ -63,3 +63,36 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped after floorplan and the chains stitched after global placement"
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_line_n"]
+modes = ["func"]
+reason = "both reset pins are asynchronous; each is asserted at once and released through a two-stage synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_line_n"]
+modes = ["shift"]
+reason = "in test mode the reset pins drive both domains directly past their synchronizers, so that scan controls them; the tester holds them while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_in_port.u_fifo.write_gray", "u_in_port.u_fifo.read_gray"]
+reason = "FIFO pointers in Gray code, one bit changes per push or pop; each bit crosses through a sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_es_writer.core_ready"]
+reason = "ready flag to the line side, a level that rises once after the core's initialization and falls only with a core reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_in_port.u_line_input.overflow"]
+reason = "FIFO overflow alarm to the core, a level that stays set until the line side clears it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_in_port.u_fifo.g_word*"]
+reason = "FIFO words, written on the line side and read by the core only after the Gray write pointer that covers them has crossed"
