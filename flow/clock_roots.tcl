@@ -98,6 +98,27 @@ put $core_mux $core_pin_x $core_pin_y
 lassign [pin_centre [$block findBTerm clk_line]] line_pin_x line_pin_y
 put $line_mux $line_pin_x $line_pin_y
 
+# Clock gates at the centre of the registers that they gate, so that the
+# weak gate cell drives a short net into its branch
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*gcp* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr count
+    }
+    if {$count} {
+        put $inst [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    }
+}
+
 # Core trunk, from the mux to the centre of its sinks
 set sink_x {}
 foreach sink [clock_sinks $block] {

@@ -70,7 +70,8 @@ set input_x1 [expr {$input_x1 - $clear_x}]
 set output_x0 [expr {$output_x0 + $clear_x}]
 set output_x1 [expr {$output_x1 - $clear_x}]
 
-# West band between nco_state and nco_freq; clk_core at its middle
+# West band between nco_state and nco_freq; clk_core at its middle and
+# clk_scan just below it, since both feed the core clock mux
 set west_y0 [expr {[[lindex $south 0] yMax] + $clear_y}]
 set west_y1 [expr {[[lindex $north 0] yMin] - $clear_y}]
 set middle [expr {($west_y0 + $west_y1) / 2}]
@@ -81,8 +82,10 @@ set_io_pin_constraint -region bottom:[microns $output_x0 $dbu]-[microns $output_
     -pin_names [ports $block {liu_*}]
 set_io_pin_constraint -region left:[microns [expr {$middle - 2 * $dbu}] $dbu]-[microns [expr {$middle + 2 * $dbu}] $dbu] \
     -pin_names clk_core
+set_io_pin_constraint -region left:[microns [expr {$middle - 12 * $dbu}] $dbu]-[microns [expr {$middle - 6 * $dbu}] $dbu] \
+    -pin_names clk_scan
 set_io_pin_constraint -region left:[microns $west_y0 $dbu]-[microns $west_y1 $dbu] \
-    -pin_names [ports $block {rst_core_n clk_scan test_mode scan_en scan_in* scan_out*}]
+    -pin_names [ports $block {rst_core_n test_mode scan_en scan_in* scan_out*}]
 
 puts "Pin regions"
 puts "  north x [microns $input_x0 $dbu] to [microns $input_x1 $dbu]"

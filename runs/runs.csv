@@ -2,3 +2,8 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 place-01,00db412,floorplan,,,,,,,,"outline at 52% too narrow for the SRAM rows (FLW-0904), now sized for the north row"
 place-02,b0cc4d9,global placement,-3.923,-71.19,-0.551,0,,335071,15270,"RTL 5468575; func after repair_design with ideal clocks; WNS -4.372 after global route"
 place-03,df8e8e3,global placement,-4.240,-86.51,-0.450,0,,319414,15454,"RTL addc012 (3,330 flip-flops); as place-02; WNS -3.559 after global route; worst paths now u_loop_filter.job_entry to kp, ki, leak_rate"
+cts-01,5ddfe82,clock tree,0.040,0.000,0.080,,,381773,20045,"RTL addc012; tree builder from the clock muxes; clk_core insertion 3.049 ns (over 2.7), spread 0.291 ns; hold is the fast corner's"
+grt-01,5ddfe82,global route,0.244,0.000,-0.040,0,,382779,20124,"global route of cts-01 with adjustments 0.65/0.5/0.15/0.15; no overflow after 3 extra iterations; 0 antenna violations; not routed further"
+cts-02,25d9cab,clock tree,0.026,0.000,0.080,,,379458,19823,"RTL addc012; trunk 300 um, no leaf padding; spread 0.840 ns core, 0.612 ns line (over 0.8 and 0.5)"
+cts-03,25d9cab,clock tree,0.060,0.000,0.080,,,381436,19889,"RTL 89c5fa4; trunk and leaf padding; insertion 2.604 ns func, 2.687 ns shift; spread 0.319 / 0.102 ns"
+cts-04,bb6c1b7,clock tree,0.048,0.000,0.077,,,382593,19990,"RTL 89c5fa4; trunk 450 um, clusters of gates and SRAM pins within 150 um; insertion 2.576 ns func, 2.659 ns shift"
