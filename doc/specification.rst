@@ -487,3 +487,222 @@ Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq``). The clock gates are
 line domain and chains 1 to 7 the core domain, so no chain crosses between
 the two trees, and no chain ends on a synchronizer's first stage. The flops
 are swapped after floorplan and stitched by placement after global placement.
+
+Floorplan
+---------
+
+The outline follows from the SRAM rows, not from the cell area. At the
+specification's starting utilization of 52% (standard-cell area over the
+core less the SRAMs) the netlist of commit 89c5fa4 asks for a core of
+1,307,727 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - standard cells after synthesis, ABC buffers removed
+     - 256,444 um2
+   * - scan flip-flops in place of plain ones (3,332)
+     - +48,365 um2
+   * - tie cells, one for each constant SRAM pin
+     - +12,686 um2
+   * - starting cell area
+     - 317,495 um2
+   * - SRAMs
+     - 697,161 um2
+   * - core at 52%
+     - 317,495 / 0.52 + 697,161 = 1,307,727 um2
+
+A 4:1 die of that area would be about 2,381 by 595 um. The north row,
+however, holds ``nco_freq`` (702.83 um), the four banks (402.61 um each),
+three gaps of 30 um and the 200 um input channel, 2,603.27 um in all. With
+the 17.5 um core margin the die must be at least 2,638.79 um wide, and at 4:1
+it is 659.70 um high. The margins round up to the site width (0.48 um) and
+the row height (3.78 um), and the core height to whole pairs of rows, so that
+both rails end on the core edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - width
+     - height
+   * - die
+     - 2,661.12 um
+     - 665.28 um
+   * - core
+     - 2,625.60 um
+     - 627.48 um
+   * - margin
+     - 17.76 um
+     - 18.90 um
+
+The starting utilization is then 33.4%. A smaller core cannot hold the north
+row, and moving ``es_bank0`` to the south row does not help, since that row
+would then need about 2,550 um and the output channel would no longer lie
+under the input channel. ``flow/outline.tcl`` prints this derivation for
+each netlist.
+
+The SRAMs are placed flush with the core edges, pins towards the middle
+band. North macros are in R0, south macros in MX.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - x (um)
+     - y (um)
+   * - ``nco_freq``
+     - R0
+     - 17.76 to 720.59
+     - 509.41 to 646.38
+   * - ``nco_state``
+     - MX
+     - 17.76 to 720.59
+     - 18.90 to 155.87
+   * - ``es_bank0``, ``es_bank1``
+     - R0
+     - 750.59 to 1,585.81
+     - 426.61 to 646.38
+   * - input channel
+     -
+     - 1,585.81 to 1,785.81
+     -
+   * - ``es_bank2``, ``es_bank3``
+     - R0
+     - 1,785.81 to 2,621.03
+     - 426.61 to 646.38
+   * - ``wptr_ram``
+     - MX
+     - 1,185.86 to 1,605.81
+     - 18.90 to 155.87
+   * - output channel
+     -
+     - 1,605.81 to 1,765.81
+     -
+   * - ``loop_ram``
+     - MX
+     - 1,765.81 to 2,550.29
+     - 18.90 to 137.68
+
+``nco_freq`` and ``nco_state`` share their x, so bit ``i`` of both lies at
+the same x and the V1 update runs between them as vertical bit slices. The
+west end of the middle band between them is 353.5 um high. Both macros
+have 206 signal nets, which need 101.8 um of that height on Metal3 and
+Metal5 at 0.42 um pitch with 30% of the tracks held back, plus the two
+20 um keep-outs. The rest of the middle band, 270.7 um high between the
+south row and the banks, carries the writer, the decoder, the configuration
+table, the calendar's read side, the fill monitor and the loop filter.
+
+Every SRAM has a keep-out of 10 um at its sides and 20 um at its pin edge,
+where the pin escapes need room. Neighbours in a row stand 30 um apart, and
+the 10 um strip between their keep-outs carries a soft blockage, so that
+the placer leaves it to the escapes and to repair buffers. The pin regions
+stay twice the keep-out away from the SRAMs, so that a port buffer lands
+right behind its pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - region (um)
+   * - ``dmp_*``, ``clk_line``, ``rst_line_n``
+     - north
+     - x 1,605.81 to 1,765.81, over the input channel
+   * - ``liu_*``
+     - south
+     - x 1,625.81 to 1,745.81, under the output channel
+   * - ``clk_core``
+     - west
+     - y 330.6 to 334.6, the middle of the west band
+   * - ``clk_scan``
+     - west
+     - y 320.6 to 326.6, beside ``clk_core``
+   * - ``rst_core_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+     - y 195.87 to 469.41
+
+Signals route on Metal2 to Metal5 over tracks of 0.48 um across and 0.42 um
+up, which match the cells' site and row grid. Placement reserves 30% of
+every layer. Global routing reserves 65% of Metal2, which carries most pin
+escapes and slows detailed routing when crowded, 50% of Metal3 and 15% of
+Metal4 and Metal5.
+
+The power grid has Metal1 rails (0.44 um) along every row and TopMetal1
+straps of 2.2 um every 75.6 um, which are the block's supply pins. The
+rails connect straight up to TopMetal1, because Metal5 straps over the
+standard cells stood in the way of the other net's via stacks. Over each
+SRAM, Metal5 straps of 2.2 um every 30 um cross the macro's Metal4 supply
+pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and carry them to TopMetal1.
+TopMetal2 is left to the chip. The static IR drop must stay within 36 mV
+(3% of 1.2 V) on each rail, fed at the TopMetal1 pins.
+
+Clock trees
+-----------
+
+Each functional clock has one tree below its clock mux, and both trees are
+built to the same limits at both corners and in both modes: at most 2.7 ns
+of insertion delay, and an arrival spread of at most 0.8 ns on ``clk_core``
+and 0.5 ns on ``clk_line``, counting any scheduled offset. Arrivals are the
+late arrivals at every register and SRAM clock pin, measured from the clock
+edge at the pin with one corner loaded.
+
+``u_core_clock_mux`` is fixed right behind the ``clk_core`` pin at the middle
+of the west edge. A trunk of ``sg13g2_buf_16``, at most 450 um apart, runs
+east along the middle of the core to the centre of the core tree's sinks,
+about x = 1,356 um, under a non-default rule of twice the width and spacing.
+There the tree builder starts a balanced tree, so that the west and east
+ends see the same insertion. A trunk stage costs about 0.16 ns at the slow
+corner. The builder clusters at most 8 registers within 60 um at a leaf,
+since the kit's fanout limit of 8 holds on clock nets too, and at most 4
+clock gates or SRAM clock pins within 150 um. Each of the 144 gated clocks
+gets a branch of its own behind its gate, and each gate is placed at the
+centre of the registers that it gates, because the kit's only scan clock
+gate (``sg13g2_slgcp_1``) is a weak driver.
+
+``u_line_clock_mux`` is fixed behind the ``clk_line`` pin on the north edge,
+over the input channel, and its tree clocks only the input registers, the
+FIFO's write side and the line synchronizers, all placed in that channel.
+``clk_scan`` enters beside ``clk_core`` and reaches the core mux directly,
+and it reaches the line mux through a trunk of its own, a few rows under the
+core trunk and then up the input channel.
+
+The builder balances a gated branch against a free one only coarsely. After
+the tree, every leaf net whose registers or SRAM pins arrive more than 80 ps
+ahead of their tree's mean gets one ``sg13g2_buf_2`` in front of those sinks,
+for up to six rounds. This brings the SRAM clock pins and the free line
+registers up to the mean.
+
+At the slow corner the latest core sinks are registers behind a clock gate:
+about 0.2 ns for the pin and the mux, 0.65 ns of trunk, 0.95 ns of tree to
+the gate, and 0.7 ns for the gate and its branch.
+
+The plan proposed two intentional offsets. Neither is built, because timing
+with the tree shows that neither path needs one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - path it would serve
+     - planned (slow, fast)
+   * - elastic-store banks' read clocks early
+     - bank ``DOUT`` into the V3 capture registers
+     - -0.30 ns, -0.15 ns
+   * - V1 capture registers early
+     - NCO update from the V1 capture to V2
+     - -0.25 ns, -0.12 ns
+
+Both served paths keep about a nanosecond of setup slack at the slow corner
+without an offset, and ``runs/skew_schedule.rst`` gives the measured figures
+after the tree and after routing. Every register, port registers included,
+is therefore planned at its tree's mean arrival.
+
+After the tree the constraints are read again with the clocks propagated,
+so that port budgets count from the mean clock arrival, and timing is
+repaired at both corners at once. Hold is repaired with a margin of 80 ps.
+The hold buffers that repair inserts are held to 8% of the standard-cell
+area.
