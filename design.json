@@ -24,20 +24,59 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.70, "target_ns": 8.70},
-    {"port": "clk_line", "period_ns": 51.44, "target_ns": 51.44},
-    {"port": "clk_scan", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.7,
+      "target_ns": 8.7
+    },
+    {
+      "port": "clk_line",
+      "period_ns": 51.44,
+      "target_ns": 51.44
+    },
+    {
+      "port": "clk_scan",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_line_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_line_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dsync_tb",
-    "files": ["model/dsync_model.sv", "tb/dsync_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "model/dsync_model.sv",
+      "tb/dsync_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=justification",
+      "+test=low_fill",
+      "+test=config",
+      "+test=seed",
+      "+test=core_reset",
+      "+test=line_reset",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2",
+      "+test=slip",
+      "+test=mixed"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dsync_model.sv",
@@ -48,7 +87,18 @@
     "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_visit_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_visit_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -26,9 +26,12 @@ module config_table #(
       assign enable = write && !write_group && write_slot == 7'(s);
     end
 
+    // The gate is open while the core is in reset. A simulator that acts on
+    // an asynchronous reset only at its falling edge then still clears the
+    // slot from any start state, because the register sees clock edges.
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (enable),
+      .enable    (enable || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );

@@ -425,4 +425,12 @@ module dsync #(
     .loop_read_data  (loop_read_data)
   );
 
+  // The banks have no collision handling. The writer holds a store write
+  // that could meet the calendar's read, so a meeting here is a design fault.
+  for (genvar b = 0; b < 4; b++) begin : g_bank_check
+    assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      !(es_write_enable[b] && es_read_enable[b] && es_write_addr[b*9 +: 9] == es_read_addr[b*9 +: 9]))
+      else $error("es_bank%0d: write and read of address %0d at one edge", b, es_read_addr[b*9 +: 9]);
+  end
+
 endmodule

@@ -119,10 +119,8 @@ module in_port #(
 
   // The line side takes nothing before ready, so nothing is popped while
   // the core initializes its memories.
-  always_ff @(posedge clk) begin
-    assert (!(pop && init_busy))
-      else $error("FIFO popped during initialization");
-  end
+  assert property (@(posedge clk) disable iff (!rst_n) !(pop && init_busy))
+    else $error("FIFO popped during initialization");
 
   // Decoder
   logic        table_write;

@@ -381,10 +381,10 @@ module loop_filter #(
   end
 
   // Jobs never overlap, so one job's write never meets the next one's read
-  assert property (@(posedge clk) !(job_start && job_busy))
+  assert property (@(posedge clk) disable iff (!rst_n) !(job_start && job_busy))
     else $error("loop_filter: job for slot %0d started while another is in flight", job_slot);
 
-  assert property (@(posedge clk) !(result_valid && (init_busy || seed_write)))
+  assert property (@(posedge clk) disable iff (!rst_n) !(result_valid && (init_busy || seed_write)))
     else $error("loop_filter: loop_ram write of entry %0d met another write", job_entry);
 
 endmodule

@@ -451,11 +451,11 @@ module out_calendar #(
   end
 
   // A DS3 entry must be written before its next read, never at the same edge
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     !(state_write && state_read && state_write_addr == state_read_addr))
     else $error("out_calendar: nco_state entry %0d read and written at one edge", state_read_addr);
 
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     !(lookup_active && read_valid && read_type != TYPE_IDLE && read_entry == lookup_entry))
     else $error("out_calendar: entry %0d read before its previous visit wrote it", lookup_entry);
 

@@ -12,13 +12,6 @@ module sram_2p_512x16 (
 
   logic [15:0] unused_dout_a;
 
-  // The macro has no collision handling. The writer must hold a write that
-  // meets a read of the same word, so a meeting here is a design fault.
-  always_ff @(posedge clk) begin
-    assert (!(write_a && read_b && addr_a == addr_b))
-      else $error("es bank: write and read of address %0d in one cycle", addr_a);
-  end
-
   RM_IHPSG13_2P_512x16_c2_bm_bist macro (
     .A_CLK       (clk),
     .A_MEN       (write_a),
