@@ -28,7 +28,7 @@ was fixed as stated. The last column names the testbench run
        write to that tributary at that edge for one cycle. Consecutive
        calendar visits serve different tributaries, so one cycle always
        suffices.
-     - assertion in ``sram_2p_512x16``; ``low_fill``
+     - bank collision assertion in ``dsync``; ``low_fill``
    * - R2
      - A positive justification without a byte is lost when FIFO words are
        pushed on ``dmp_valid`` alone, so the loop filter steers on an 8-bit
