@@ -208,7 +208,7 @@ earliest, when the last visit that saw the old type has already read its
 words, and the new entry reads its store only once it is running, long after
 the old entry's last byte. So a write and a read of one word always belong to
 one entry. Successive visits serve different tributaries, so one cycle of
-hold always suffices. The writer asserts this, and the bank wrapper asserts
+hold always suffices. The writer asserts this, and the top asserts
 that a write and a read of one address never meet. A held write still lands
 before any visit that counts its byte: that visit reads ``wptr_ram`` at C3
 or later and the store two edges after that.
@@ -340,23 +340,30 @@ running. The sweep takes about 1,160 cycles of the frame.
    * - R
      - the visit record of slot ``s`` is registered by the calendar
    * - R+1
-     - ``loop_ram`` reads the entry; the fill error ``f - R / 2`` is registered
+     - the record and its match with slot ``s`` are registered again; the gains and leak rate of slot ``s`` are gathered from the configuration table in groups of 16 slots
    * - R+2
-     - the ``loop_ram`` word is captured
+     - ``loop_ram`` reads the entry; the fill error ``f - R / 2``, ``kp``, ``ki`` and the leak rate are registered
    * - R+3
-     - events added to ``LA``; ``kp``, ``ki`` and the leak rate taken from the configuration table
+     - the ``loop_ram`` word is captured
    * - R+4
-     - leak applied to ``LA``
+     - events added to ``LA``
    * - R+5
-     - error ``e`` and its two shifts
+     - leak applied to ``LA``
    * - R+6
-     - new integrator
+     - error ``e`` and its two shifts
    * - R+7
-     - new frequency word
+     - new integrator
    * - R+8
+     - new frequency word
+   * - R+9
      - ``loop_ram`` and ``nco_freq`` B write the entry
 
-The next job's record comes at R+9 at the earliest, so jobs never overlap.
+The next job's record comes at R+9 at the earliest and its ``loop_ram`` read
+at R+11, so jobs never overlap. A job uses the gains and leak rate that the
+configuration table holds in the cycle of its record, before R+1. The sweep
+slot is also kept as a one-hot ring of ``SLOTS`` flops, so that this lookup
+is an AND-OR over the table in two registered levels rather than a
+multiplexer whose select fans out to every slot.
 
 With the record's fill ``f`` and event count ``ev``, and the entry's
 ``loop_ram`` word:
