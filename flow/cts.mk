@@ -29,6 +29,6 @@ export DSYNC_TRUNK_SPACING = 450
 
 # Leaf padding after the tree: one buffer a round on every leaf net whose
 # sinks arrive more than the tolerance (ns) ahead of their tree's mean
-export DSYNC_PAD_CELL = sg13g2_buf_2
-export DSYNC_PAD_TOLERANCE = 0.08
+export DSYNC_PAD_CELL = sg13g2_buf_4
+export DSYNC_PAD_TOLERANCE = 0.10
 export DSYNC_PAD_ROUNDS = 6

@@ -201,3 +201,6 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
         [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 puts "  [dict size $follower] synchronizer first stages kept ahead of their second stage"
+
+# The new buffers join the supply nets like every other cell.
+global_connect

@@ -550,25 +550,67 @@ if {$stitched == 0} {
 }
 
 # Placement, legalized in this session only: global placement leaves the
-# standard cells off the rows, so the check sees the legalizer's result,
-# the SRAMs included.
+# standard cells off the rows, so the check sees the legalizer's result.
+# check_placement stops with an error on a violation.
 if {[catch {detailed_placement} message]} {
     fail "detailed placement of the standard cells failed: $message"
+} elseif {[catch {check_placement -verbose} message]} {
+    fail "check_placement: $message"
 } else {
-    set violations [check_placement -verbose]
-    if {$violations == 0} {
-        pass "placement legal after legalization, SRAMs included"
-    } else {
-        fail "check_placement finds $violations violations"
-    }
+    pass "standard-cell placement legal after legalization"
 }
 
-# Supply nets
+# SRAMs: on the manufacturing grid and clear of each other, which
+# check_placement does not judge
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set illegal 0
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {$grid > 0 && ([$box xMin] % $grid || [$box yMin] % $grid)} {
+        fail "[$inst getName] is off the manufacturing grid"
+        incr illegal
+    }
+    foreach other $macros {
+        if {[$other getName] <= [$inst getName]} continue
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+            && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            fail "[$inst getName] overlaps [$other getName]"
+            incr illegal
+        }
+    }
+}
+if {!$illegal} {
+    pass "every SRAM on the manufacturing grid, none overlapping another"
+}
+
+# Supplies: every supply pin on a net of its kind, and each net's shapes
+# in one piece
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set kind [$iterm getSigType]
+        if {$kind ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set wanted [expr {$kind eq "POWER" ? "VDD" : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $wanted} {
+            if {$unconnected < 10} {
+                fail "[$inst getName]/[[$iterm getMTerm] getName] is not on $wanted"
+            }
+            incr unconnected
+        }
+    }
+}
+if {$unconnected} {
+    fail "$unconnected supply pins are not on their supply net"
+} else {
+    pass "every supply pin on its supply net"
+}
 foreach net_name {VDD VSS} {
     if {[catch {check_power_grid -net $net_name} message]} {
         fail "check_power_grid -net $net_name: $message"
     } else {
-        pass "check_power_grid -net $net_name: every supply pin reaches the grid"
+        pass "check_power_grid -net $net_name: the net's shapes are connected"
     }
 }
 
