@@ -28,6 +28,14 @@ slowest clock path, slow corner, mode func:
      ...  13 buffers, five of them delay buffers ...
      5    0.146    0.131    0.173    2.868 ^ clkbuf_leaf_6_core_clk/X (sg13g2_buf_8)
 
+``scripts/check_clocks.tcl`` failed on this database, which was its first
+failing input:
+
+.. code-block:: text
+
+   FAIL  core tree insertion delay 3.049 ns over 2.7
+   check_clocks func slow: 1 failures
+
 Diagnosis: a tree started from wherever the placer left the mux costs a
 nanosecond before its first branch, half at the pin and half in the weak
 mux driving a long wire. Insertion then exceeds 2.7 ns by 0.35 ns, while

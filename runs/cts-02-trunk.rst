@@ -53,8 +53,15 @@ for its latency balancing and inserted no delay buffer:
      - 1.298
      - 1.368
 
-Spread was 0.840 ns on ``clk_core`` (limit 0.8) and 0.612 ns on
-``clk_line`` (limit 0.5), and insertion in mode shift 2.731 ns.
+The clock check failed in both modes:
+
+.. code-block:: text
+
+   FAIL  core tree arrival spread 0.840 ns over 0.8
+   FAIL  line tree arrival spread 0.612 ns over 0.5
+   check_clocks func slow: 2 failures
+   FAIL  core tree insertion delay 2.731 ns over 2.7
+   check_clocks shift slow: 3 failures
 
 Fix (cts-03, commit 25d9cab): ``flow/balance_leaves.tcl`` pads every leaf
 net whose sinks arrive more than 80 ps ahead of their tree's mean with one
