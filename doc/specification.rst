@@ -229,9 +229,12 @@ every slot, but it writes nothing and sends no beat.
    * - stage
      - edge
      - work
+   * - lookup
+     - E-2
+     - the settings (type, gains, leak rate) and seed flag of the next slot are gathered from the configuration table in groups of 16 slots
    * - V0
      - E-1
-     - the slot counter's slot is registered with its type, entry and seed flag
+     - the slot counter's slot is registered with its type, gains, leak rate, entry and seed flag
    * - read
      - E0
      - ``nco_state`` A, ``nco_freq`` A and ``wptr_ram`` B read the entry, with the addresses driven from the V0 registers
@@ -254,10 +257,13 @@ every slot, but it writes nothing and sends no beat.
 The next visit of the same DS3 reads at E3, one edge after the write, so it
 sees the new state without a bypass. The slot counter runs from the core
 reset, and a slot is visited only when ``init_busy`` is low in the cycle
-before its V0 edge.
+before its V0 edge. Besides the counter, the calendar keeps the next slot as
+a one-hot ring of ``SLOTS`` flops, which selects the slot's settings with an
+AND-OR over the table. A counter as the select would fan out to all 128
+slots in one cycle.
 
 A set type sets the entry's seed flag at the edge of the table write. A
-visit whose V0 edge comes after that edge sees the new type and the flag
+visit whose E-2 edge comes after that edge sees the new type and the flag
 together, and the flag is cleared at its E0. If a set type and that clearing
 fall on one edge, the flag stays set, so the entry is seeded once more.
 
@@ -290,11 +296,11 @@ slot ``k + 3 * ((j + 1) mod 28)``. In the output stage the four bank words
 form a ring of 64 bits in which bit ``q`` of the store lies at ``q mod 64``,
 and the beat takes the ``n`` bits from ``rp mod 64``.
 
-The visit record carries the slot, its entry and type, the running bit after
-the update, the fill ``f``, an underflow flag, an overflow flag, and the
-frequency word and event count as read after the bypasses. For an idle slot
-running and both flags are 0, and the fill is computed as for a ring of 256
-bits.
+The visit record carries the slot, its entry, type, gains and leak rate, the
+running bit after the update, the fill ``f``, an underflow flag, an overflow
+flag, and the frequency word and event count as read after the bypasses. For
+an idle slot running and both flags are 0, and the fill is computed as for a
+ring of 256 bits.
 
 Fill monitor
 ------------
@@ -340,30 +346,25 @@ running. The sweep takes about 1,160 cycles of the frame.
    * - R
      - the visit record of slot ``s`` is registered by the calendar
    * - R+1
-     - the record and its match with slot ``s`` are registered again; the gains and leak rate of slot ``s`` are gathered from the configuration table in groups of 16 slots
+     - ``loop_ram`` reads the entry; the fill error ``f - R / 2`` and the record's ``kp``, ``ki`` and leak rate are registered
    * - R+2
-     - ``loop_ram`` reads the entry; the fill error ``f - R / 2``, ``kp``, ``ki`` and the leak rate are registered
-   * - R+3
      - the ``loop_ram`` word is captured
-   * - R+4
+   * - R+3
      - events added to ``LA``
-   * - R+5
+   * - R+4
      - leak applied to ``LA``
-   * - R+6
+   * - R+5
      - error ``e`` and its two shifts
-   * - R+7
+   * - R+6
      - new integrator
-   * - R+8
+   * - R+7
      - new frequency word
-   * - R+9
+   * - R+8
      - ``loop_ram`` and ``nco_freq`` B write the entry
 
-The next job's record comes at R+9 at the earliest and its ``loop_ram`` read
-at R+11, so jobs never overlap. A job uses the gains and leak rate that the
-configuration table holds in the cycle of its record, before R+1. The sweep
-slot is also kept as a one-hot ring of ``SLOTS`` flops, so that this lookup
-is an AND-OR over the table in two registered levels rather than a
-multiplexer whose select fans out to every slot.
+The next job's record comes at R+9 at the earliest, so jobs never overlap. A
+job uses the gains and leak rate that its record carries, which the calendar
+looked up together with the slot's type.
 
 With the record's fill ``f`` and event count ``ev``, and the entry's
 ``loop_ram`` word:

@@ -135,6 +135,7 @@ module dsync #(
   logic                visit_overflow;
   logic [19:0]         visit_freq;
   logic [5:0]          visit_events;
+  logic [11:0]         visit_gains;
   logic                status_valid;
   logic [6:0]          status_payload;
   logic [2:0]          status_index;
@@ -355,6 +356,7 @@ module dsync #(
     .visit_overflow   (visit_overflow),
     .visit_freq       (visit_freq),
     .visit_events     (visit_events),
+    .visit_gains      (visit_gains),
     .status_valid     (status_valid),
     .status_payload   (status_payload),
     .status_index     (status_index),
@@ -400,7 +402,6 @@ module dsync #(
     .rst_n           (core_rst_n),
     .init_busy       (init_busy),
     .init_addr       (init_addr),
-    .slot_config     (slot_config),
     .seed_request    (seed_request),
     .seed_entry      (seed_entry),
     .seed_type       (seed_type),
@@ -415,6 +416,7 @@ module dsync #(
     .visit_overflow  (visit_overflow),
     .visit_freq      (visit_freq),
     .visit_events    (visit_events),
+    .visit_gains     (visit_gains),
     .freq_write      (freq_write),
     .freq_write_addr (freq_write_addr),
     .freq_write_data (freq_write_data),

@@ -14,10 +14,6 @@ module loop_filter #(
   input  logic               init_busy,
   input  logic [8:0]         init_addr,
 
-  // Configuration, of which the loop filter reads gains and leak
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [SLOTS*14-1:0] slot_config,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic               seed_request,
   input  logic [6:0]         seed_entry,
   input  logic [1:0]         seed_type,
@@ -36,6 +32,7 @@ module loop_filter #(
   input  logic [19:0]        visit_freq,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [5:0]         visit_events,
+  input  logic [11:0]        visit_gains,
 
   // loop_ram
   output logic               loop_read,
@@ -96,17 +93,6 @@ module loop_filter #(
 
   localparam int STRIDE = sweep_stride();
 
-  // Slot gains and leak
-  logic [3:0] slot_kp [SLOTS];
-  logic [3:0] slot_ki [SLOTS];
-  logic [3:0] slot_leak [SLOTS];
-
-  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_gains
-    assign slot_kp[s] = slot_config[s*14+8 +: 4];
-    assign slot_ki[s] = slot_config[s*14+4 +: 4];
-    assign slot_leak[s] = slot_config[s*14 +: 4];
-  end
-
   // Frame counter
   logic [13:0] frame_count;
   logic        frame_end;
@@ -163,18 +149,25 @@ module loop_filter #(
     end
   end
 
-  // Step 1: the record, while loop_ram reads the entry
+  // Step 1: the record with its gains, while loop_ram reads the entry
   logic [6:0]         job_entry;
+  logic [3:0]         kp;
+  logic [3:0]         ki;
+  logic [3:0]         leak_rate;
   logic [5:0]         job_events;
   logic signed [13:0] job_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       job_entry <= 7'd0;
+      kp <= 4'd0;
+      ki <= 4'd0;
+      leak_rate <= 4'd0;
       job_events <= 6'd0;
       job_error <= 14'sd0;
     end else if (job_start) begin
       job_entry <= job_slot;
+      {kp, ki, leak_rate} <= visit_gains;
       job_events <= visit_events;
       job_error <= signed'({1'b0, visit_fill}) - ((visit_type == TYPE_DS3) ? 14'sd3584 : 14'sd128);
     end
@@ -221,7 +214,6 @@ module loop_filter #(
   end
 
   // Step 4: leak by 2^leak toward zero, never past it
-  logic [3:0]         leak_rate;
   logic signed [20:0] leak_toward_zero;
   logic signed [19:0] leak_drained;
 
@@ -230,8 +222,6 @@ module loop_filter #(
   assign leak_drained = (leak_toward_zero[20] != leak_acc[19]) ? 20'sd0 : 20'(leak_toward_zero);
 
   // Step 5: error and its two shifts
-  logic [3:0]         kp;
-  logic [3:0]         ki;
   logic signed [13:0] error;
   logic signed [23:0] error_scaled;
 
@@ -280,17 +270,11 @@ module loop_filter #(
     if (!rst_n) begin
       integrator <= 20'd0;
       leak_acc <= 20'sd0;
-      leak_rate <= 4'd0;
-      kp <= 4'd0;
-      ki <= 4'd0;
       scaled_integral <= 24'sd0;
       scaled_proportional <= 24'sd0;
       freq <= 20'd0;
     end else begin
       if (step[2]) begin
-        leak_rate <= slot_leak[job_entry];
-        kp <= slot_kp[job_entry];
-        ki <= slot_ki[job_entry];
         leak_acc <= pending ? word_leak : leak_added;
       end
       if (step[3] && !pending) begin

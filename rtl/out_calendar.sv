@@ -15,10 +15,8 @@ module out_calendar #(
   input  logic               init_busy,
   input  logic [8:0]         init_addr,
 
-  // Configuration, of which the calendar reads the types
-  /* verilator lint_off UNUSEDSIGNAL */
+  // Configuration
   input  logic [SLOTS*14-1:0] slot_config,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic               seed_set,
   input  logic [6:0]         seed_set_entry,
 
@@ -66,6 +64,7 @@ module out_calendar #(
   output logic               visit_overflow,
   output logic [19:0]        visit_freq,
   output logic [5:0]         visit_events,
+  output logic [11:0]        visit_gains,
 
   // Status beats
   input  logic               status_valid,
@@ -84,11 +83,11 @@ module out_calendar #(
   localparam logic [1:0] TYPE_IDLE = 2'd0;
   localparam logic [1:0] TYPE_DS3 = 2'd3;
 
-  // Slot types
-  logic [1:0] slot_type [SLOTS];
+  // Slot settings {type, kp, ki, leak}
+  logic [13:0] slot_settings [SLOTS];
 
-  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_type
-    assign slot_type[s] = slot_config[s*14+12 +: 2];
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_settings
+    assign slot_settings[s] = slot_config[s*14 +: 14];
   end
 
   // Slot counter and slot number mod 3
@@ -109,18 +108,77 @@ module out_calendar #(
   end
 
   // Configuration and seed lookup
-  logic [SLOTS-1:0] seed_pending;
-  logic [1:0]       count_type;
-  logic             count_ds3;
+  // The next slot is kept once more as a one-hot ring, and its settings and
+  // seed flag are gathered a cycle ahead in groups of 16 slots. A counter
+  // as the select would fan out to the whole table.
+  localparam int GROUPS = (SLOTS + 15) / 16;
 
-  assign count_type = slot_type[slot_count];
+  logic [SLOTS-1:0] seed_pending;
+  logic [SLOTS-1:0] next_select;
+  logic [1:0]       next_group;
+  logic [13:0]      group_settings [GROUPS];
+  logic             group_seed [GROUPS];
+  logic             ds3_seed;
+
+  assign next_group = (slot_count == 7'(SLOTS - 1) || group_count == 2'd2) ? 2'd0 : group_count + 2'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_select <= SLOTS'(2);
+    end else begin
+      next_select <= {next_select[SLOTS-2:0], next_select[SLOTS-1]};
+
+      assert (next_select == SLOTS'(1) << ((slot_count == 7'(SLOTS - 1)) ? 7'd0 : slot_count + 7'd1))
+        else $error("out_calendar: one-hot next slot does not follow slot %0d", slot_count);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_settings[g] <= 14'd0;
+        group_seed[g] <= 1'b0;
+      end
+      ds3_seed <= 1'b0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        logic [13:0] settings;
+        logic        seed;
+        settings = 14'd0;
+        seed = 1'b0;
+        for (int s = 16 * g; s < 16 * g + 16 && s < SLOTS; s++) begin
+          settings = settings | (slot_settings[s] & {14{next_select[s]}});
+          seed = seed | (seed_pending[s] && next_select[s]);
+        end
+        group_settings[g] <= settings;
+        group_seed[g] <= seed;
+      end
+      ds3_seed <= seed_pending[{5'd0, next_group}];
+    end
+  end
+
+  logic [1:0]  count_type;
+  logic [11:0] count_gains;
+  logic        count_seed;
+  logic        count_ds3;
+
+  always_comb begin
+    {count_type, count_gains} = 14'd0;
+    count_seed = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      {count_type, count_gains} = {count_type, count_gains} | group_settings[g];
+      count_seed = count_seed || group_seed[g];
+    end
+  end
+
   assign count_ds3 = count_type == TYPE_DS3;
 
-  logic       lookup_valid;
-  logic [6:0] lookup_slot;
-  logic [1:0] lookup_type;
-  logic [6:0] lookup_entry;
-  logic       lookup_seed;
+  logic        lookup_valid;
+  logic [6:0]  lookup_slot;
+  logic [1:0]  lookup_type;
+  logic [6:0]  lookup_entry;
+  logic        lookup_seed;
+  logic [11:0] lookup_gains;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,12 +187,14 @@ module out_calendar #(
       lookup_type <= TYPE_IDLE;
       lookup_entry <= 7'd0;
       lookup_seed <= 1'b0;
+      lookup_gains <= 12'd0;
     end else begin
       lookup_valid <= !init_busy;
       lookup_slot <= slot_count;
       lookup_type <= count_type;
       lookup_entry <= count_ds3 ? {5'd0, group_count} : slot_count;
-      lookup_seed <= count_ds3 ? seed_pending[{5'd0, group_count}] : seed_pending[slot_count];
+      lookup_seed <= count_ds3 ? ds3_seed : count_seed;
+      lookup_gains <= count_gains;
     end
   end
 
@@ -174,6 +234,7 @@ module out_calendar #(
   logic [6:0]  read_entry;
   logic        read_seed;
   logic        read_store;
+  logic [11:0] read_gains;
   logic        wptr_bypass;
   logic [15:0] wptr_bypass_data;
   logic        freq_bypass;
@@ -187,6 +248,7 @@ module out_calendar #(
       read_entry <= 7'd0;
       read_seed <= 1'b0;
       read_store <= 1'b0;
+      read_gains <= 12'd0;
       wptr_bypass <= 1'b0;
       wptr_bypass_data <= 16'd0;
       freq_bypass <= 1'b0;
@@ -198,6 +260,7 @@ module out_calendar #(
       read_entry <= lookup_entry;
       read_seed <= lookup_seed;
       read_store <= lookup_active && !lookup_seed;
+      read_gains <= lookup_gains;
       wptr_bypass <= wptr_write && wptr_write_addr == wptr_read_addr;
       wptr_bypass_data <= wptr_write_data;
       freq_bypass <= freq_write && freq_write_addr == freq_read_addr;
@@ -223,6 +286,7 @@ module out_calendar #(
   logic [19:0] capture_freq;
   logic [9:0]  capture_write_pointer;
   logic [5:0]  capture_events;
+  logic [11:0] capture_gains;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -237,6 +301,7 @@ module out_calendar #(
       capture_freq <= 20'd0;
       capture_write_pointer <= 10'd0;
       capture_events <= 6'd0;
+      capture_gains <= 12'd0;
     end else begin
       capture_valid <= read_valid;
       capture_slot <= read_slot;
@@ -249,6 +314,7 @@ module out_calendar #(
       capture_freq <= freq_bypass ? freq_bypass_data : freq_read_data[19:0];
       capture_write_pointer <= wptr_bypass ? wptr_bypass_data[9:0] : wptr_read_data[9:0];
       capture_events <= wptr_bypass ? wptr_bypass_data[15:10] : wptr_read_data[15:10];
+      capture_gains <= read_gains;
     end
   end
 
@@ -355,6 +421,7 @@ module out_calendar #(
       visit_overflow <= 1'b0;
       visit_freq <= 20'd0;
       visit_events <= 6'd0;
+      visit_gains <= 12'd0;
       beat_count <= 2'd0;
       beat_offset <= 6'd0;
       beat_tag <= 7'd0;
@@ -369,6 +436,7 @@ module out_calendar #(
       visit_overflow <= capture_active && overflow;
       visit_freq <= capture_freq;
       visit_events <= capture_events;
+      visit_gains <= capture_gains;
       beat_count <= capture_active ? count : 2'd0;
       beat_offset <= capture_read_pointer[5:0];
       beat_tag <= capture_entry;
