@@ -346,25 +346,27 @@ running. The sweep takes about 1,160 cycles of the frame.
    * - R
      - the visit record of slot ``s`` is registered by the calendar
    * - R+1
-     - ``loop_ram`` reads the entry; the fill error ``f - R / 2`` and the record's ``kp``, ``ki`` and leak rate are registered
+     - the record and its match with slot ``s`` are registered in the loop filter
    * - R+2
-     - the ``loop_ram`` word is captured
+     - ``loop_ram`` reads the entry; the fill error ``f - R / 2`` and the record's ``kp``, ``ki`` and leak rate are registered
    * - R+3
-     - events added to ``LA``
+     - the ``loop_ram`` word is captured
    * - R+4
-     - leak applied to ``LA``
+     - events added to ``LA``
    * - R+5
-     - error ``e`` and its two shifts
+     - leak applied to ``LA``
    * - R+6
-     - new integrator
+     - error ``e`` and its two shifts
    * - R+7
-     - new frequency word
+     - new integrator
    * - R+8
+     - new frequency word
+   * - R+9
      - ``loop_ram`` and ``nco_freq`` B write the entry
 
-The next job's record comes at R+9 at the earliest, so jobs never overlap. A
-job uses the gains and leak rate that its record carries, which the calendar
-looked up together with the slot's type.
+The next job's record comes at R+9 at the earliest and its ``loop_ram`` read
+at R+11, so jobs never overlap. A job uses the gains and leak rate that its
+record carries, which the calendar looked up together with the slot's type.
 
 With the record's fill ``f`` and event count ``ev``, and the entry's
 ``loop_ram`` word:

@@ -110,15 +110,39 @@ module loop_filter #(
   end
 
   // Sweep
-  logic [7:0] jobs_left;
-  logic [6:0] job_slot;
-  logic       record_hit;
-  logic       record_runs;
-  logic       job_start;
+  // The match with the sweep slot and the record are registered before a
+  // job acts on them, so that the slot compare drives only a few flops.
+  logic [7:0]  jobs_left;
+  logic [6:0]  job_slot;
+  logic        record_hit;
+  logic        record_runs;
+  logic        hit;
+  logic        job_start;
+  logic [12:0] record_fill;
+  logic [5:0]  record_events;
+  logic [11:0] record_gains;
+  logic        record_ds3;
 
   assign record_hit = visit_valid && jobs_left != 8'd0 && visit_slot == job_slot;
   assign record_runs = visit_running && (visit_type == TYPE_T1 || visit_type == TYPE_E1 || (visit_type == TYPE_DS3 && visit_entry == visit_slot));
-  assign job_start = record_hit && record_runs;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit <= 1'b0;
+      job_start <= 1'b0;
+      record_fill <= 13'd0;
+      record_events <= 6'd0;
+      record_gains <= 12'd0;
+      record_ds3 <= 1'b0;
+    end else begin
+      hit <= record_hit && !frame_end;
+      job_start <= record_hit && record_runs;
+      record_fill <= visit_fill;
+      record_events <= visit_events;
+      record_gains <= visit_gains;
+      record_ds3 <= visit_type == TYPE_DS3;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -127,7 +151,7 @@ module loop_filter #(
     end else if (frame_end) begin
       jobs_left <= 8'(SLOTS);
       job_slot <= 7'd0;
-    end else if (record_hit) begin
+    end else if (hit) begin
       jobs_left <= jobs_left - 8'd1;
       job_slot <= (job_slot >= 7'(SLOTS - STRIDE)) ? job_slot - 7'(SLOTS - STRIDE) : job_slot + 7'(STRIDE);
     end
@@ -135,21 +159,28 @@ module loop_filter #(
 
   // Job steps
   // Jobs are at least nine cycles apart, so one set of registers holds the
-  // job and is updated in place, one step per cycle.
+  // job and is updated in place, one step per cycle. job_busy is high from
+  // the loop_ram read to the write, in a flop of its own so that a seed
+  // waits on one register.
   logic [7:1] step;
   logic       job_busy;
-
-  assign job_busy = step != 7'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
+      job_busy <= 1'b0;
     end else begin
       step <= {step[6:1], job_start};
+      job_busy <= (record_hit && record_runs) || (job_busy && !step[7]);
+
+      assert (job_busy == (job_start || step != 7'd0))
+        else $error("loop_filter: busy flag does not match the job steps");
     end
   end
 
   // Step 1: the record with its gains, while loop_ram reads the entry
+  // These registers take every hit, also one of a slot that runs no job,
+  // which leaves job_start to drive only the loop_ram port and the steps.
   logic [6:0]         job_entry;
   logic [3:0]         kp;
   logic [3:0]         ki;
@@ -165,11 +196,11 @@ module loop_filter #(
       leak_rate <= 4'd0;
       job_events <= 6'd0;
       job_error <= 14'sd0;
-    end else if (job_start) begin
+    end else if (hit) begin
       job_entry <= job_slot;
-      {kp, ki, leak_rate} <= visit_gains;
-      job_events <= visit_events;
-      job_error <= signed'({1'b0, visit_fill}) - ((visit_type == TYPE_DS3) ? 14'sd3584 : 14'sd128);
+      {kp, ki, leak_rate} <= record_gains;
+      job_events <= record_events;
+      job_error <= signed'({1'b0, record_fill}) - (record_ds3 ? 14'sd3584 : 14'sd128);
     end
   end
 
@@ -303,7 +334,7 @@ module loop_filter #(
   logic [19:0] seed_word;
 
   assign init_write = init_busy && !init_addr[8];
-  assign seed_write = seed_request && !seed_ack && !init_busy && !job_start && !job_busy;
+  assign seed_write = seed_request && !seed_ack && !init_busy && !job_busy;
 
   always_comb begin
     case (seed_type)
@@ -326,25 +357,27 @@ module loop_filter #(
   assign loop_read = job_start;
   assign loop_write = result_valid || seed_write || init_write;
 
+  // Address and data need no seed_write term, as they matter only with the
+  // enables.
   always_comb begin
     if (job_start) begin
       loop_addr = {1'b0, job_slot};
     end else if (result_valid) begin
       loop_addr = {1'b0, job_entry};
-    end else if (seed_write) begin
-      loop_addr = {1'b0, seed_entry};
-    end else begin
+    end else if (init_busy) begin
       loop_addr = init_addr[7:0];
+    end else begin
+      loop_addr = {1'b0, seed_entry};
     end
   end
 
   always_comb begin
     if (result_valid) begin
       loop_write_data = {17'd0, 1'b0, job_events, leak_acc, integrator};
-    end else if (seed_write) begin
-      loop_write_data = {17'd0, 1'b1, 6'd0, 20'd0, seed_word};
-    end else begin
+    end else if (init_busy) begin
       loop_write_data = 64'd0;
+    end else begin
+      loop_write_data = {17'd0, 1'b1, 6'd0, 20'd0, seed_word};
     end
   end
 
@@ -365,7 +398,7 @@ module loop_filter #(
   end
 
   // Jobs never overlap, so one job's write never meets the next one's read
-  assert property (@(posedge clk) disable iff (!rst_n) !(job_start && job_busy))
+  assert property (@(posedge clk) disable iff (!rst_n) !(job_start && step != 7'd0))
     else $error("loop_filter: job for slot %0d started while another is in flight", job_slot);
 
   assert property (@(posedge clk) disable iff (!rst_n) !(result_valid && (init_busy || seed_write)))
