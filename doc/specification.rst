@@ -364,8 +364,10 @@ running. The sweep takes about 1,160 cycles of the frame.
    * - R+9
      - ``loop_ram`` and ``nco_freq`` B write the entry
 
-The next job's record comes at R+9 at the earliest and its ``loop_ram`` read
-at R+11, so jobs never overlap. A job uses the gains and leak rate that its
+The ``nco_freq`` write comes straight from registers loaded at R+8, because
+the calendar takes its bypass copy of it on the far side of the die. The
+next job's record comes at R+9 at the earliest and its ``loop_ram`` read at
+R+11, so jobs never overlap. A job uses the gains and leak rate that its
 record carries, which the calendar looked up together with the slot's type.
 
 With the record's fill ``f`` and event count ``ev``, and the entry's
@@ -391,12 +393,14 @@ same amount, so the error is unchanged until the leak drains ``LA``.
 
 Seeding: a set type of T1, E1 or DS3 on entry ``e`` writes the type's nominal
 word to ``nco_freq`` and to the integrator, clears ``LA`` and the last event
-count, and sets baseline pending. Both writes happen at one edge at which no
-job lies between its read and its writes, no job reads, and initialization
-is over. ``seed_ack`` is high for the cycle after that edge, at most nine
+count, and sets baseline pending. The ``loop_ram`` write happens at an edge
+at which no job lies between its read and its writes, no job reads, and
+initialization is over, and the ``nco_freq`` write follows at the next edge.
+``seed_ack`` is high for the cycle after the ``loop_ram`` write, at most nine
 cycles after the request rises. A job that read the entry before the seed
-has written it by then, and a later job reads the seeded word, so a job
-never overwrites a seed. The nominal word is
+has written it by then, and a later job reads the seeded word, which has
+baseline pending, so it leaves ``nco_freq`` alone and a job never overwrites
+a seed. The nominal word is
 ``round(rate * SLOTS * 2^18 / 115 MHz)``:
 
 .. list-table::
@@ -424,7 +428,8 @@ synchronizer samples ``rst_core_n`` high. Counting the first of these as edge
 edge, and every owner writes 0 at ``init_addr`` through its own port: the
 writer into all four banks at every address and into ``wptr_ram`` while
 ``init_addr`` is below 256, the calendar into ``nco_state``, and the loop
-filter into ``nco_freq`` and ``loop_ram`` during the first 256 addresses. The
+filter into ``loop_ram`` during the first 256 addresses and into ``nco_freq``
+one edge behind. The
 writer's last sweep write, address 511, happens at edge 514, where
 ``init_busy`` falls and ``core_ready`` rises. Until then the writer takes no
 word, the calendar visits nothing and the loop filter runs no job.

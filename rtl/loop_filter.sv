@@ -280,7 +280,6 @@ module loop_filter #(
   // Step 7: frequency word
   logic signed [24:0] freq_sum;
   logic [19:0]        freq_next;
-  logic [19:0]        freq;
 
   assign freq_sum = signed'({5'd0, integrator}) + 25'(scaled_proportional);
 
@@ -303,7 +302,6 @@ module loop_filter #(
       leak_acc <= 20'sd0;
       scaled_integral <= 24'sd0;
       scaled_proportional <= 24'sd0;
-      freq <= 20'd0;
     end else begin
       if (step[2]) begin
         leak_acc <= pending ? word_leak : leak_added;
@@ -317,9 +315,6 @@ module loop_filter #(
       end
       if (step[5]) begin
         integrator <= pending ? word_integrator : integral_next;
-      end
-      if (step[6]) begin
-        freq <= freq_next;
       end
     end
   end
@@ -382,20 +377,35 @@ module loop_filter #(
   end
 
   // nco_freq port B
-  assign freq_write = (result_valid && !pending) || seed_write || init_write;
+  // The write comes straight from registers, because the calendar takes its
+  // bypass copy across the die. A job's write still lands with its loop_ram
+  // write, while a seed's or an initialization write lands one edge after
+  // the matching loop_ram write.
+  logic [19:0] freq;
 
-  always_comb begin
-    if (result_valid) begin
-      freq_write_addr = {1'b0, job_entry};
-      freq_write_data = {12'd0, freq};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freq_write <= 1'b0;
+      freq_write_addr <= 8'd0;
+      freq <= 20'd0;
+    end else if (step[6]) begin
+      freq_write <= !pending;
+      freq_write_addr <= {1'b0, job_entry};
+      freq <= freq_next;
     end else if (seed_write) begin
-      freq_write_addr = {1'b0, seed_entry};
-      freq_write_data = {12'd0, seed_word};
+      freq_write <= 1'b1;
+      freq_write_addr <= {1'b0, seed_entry};
+      freq <= seed_word;
+    end else if (init_write) begin
+      freq_write <= 1'b1;
+      freq_write_addr <= init_addr[7:0];
+      freq <= 20'd0;
     end else begin
-      freq_write_addr = init_addr[7:0];
-      freq_write_data = 32'd0;
+      freq_write <= 1'b0;
     end
   end
+
+  assign freq_write_data = {12'd0, freq};
 
   // Jobs never overlap, so one job's write never meets the next one's read
   assert property (@(posedge clk) disable iff (!rst_n) !(job_start && step != 7'd0))
