@@ -19,6 +19,8 @@ sdc = ["constraints/shift.sdc"]
 # SRAMs of the kit
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+# Our own model, which inverts a word read while the other port writes it
+model = ["tb/models/RM_IHPSG13_2P_512x16_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
