@@ -24,10 +24,10 @@ was fixed as stated. The last column names the testbench run
        while the ideal model returns the old word.
      - high
      - The calendar tells the writer, from registers and two edges ahead,
-       which tributary's store it reads, and the writer holds any store
-       write to that tributary at that edge for one cycle. Consecutive
-       calendar visits serve different tributaries, so one cycle always
-       suffices.
+       which tributary and slot it reads, and the writer holds any store
+       write to that tributary or slot at that edge for one cycle.
+       Consecutive calendar visits serve different tributaries and slots,
+       so one cycle always suffices.
      - bank collision assertion in ``dsync``; ``low_fill``
    * - R2
      - A positive justification without a byte is lost when FIFO words are

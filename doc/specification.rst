@@ -195,23 +195,28 @@ earlier DS3 does no harm, and the next byte brings it back into range.
 
 The hold is decided at C2 from registers, so that the banks' write enables
 at C3 come straight from the writer's flops. In the cycle before C2 the
-calendar's read stage gives the entry of the visit whose store it reads at C3
-(``store_entry``) and whether that visit is active and not being seeded
-(``store_visit``). When that entry is the word's tag, the store write is held
-for one cycle. This holds every write to a tributary whose store is read at
-C3, which is more than the writes that really meet a read, because the
-calendar reads only two words of the store and only for a running entry.
+calendar's read stage gives the visit whose store it reads at C3: whether it
+is active and not being seeded (``store_visit``), its entry
+(``store_entry``) and its slot (``store_slot``). When that entry is the
+word's tag, or that slot is the slot the byte is stored in, the store write
+is held for one cycle. This holds every write to a tributary whose store is
+read at C3, which is more than the writes that really meet a read, because
+the calendar reads only two words of the store and only for a running
+entry.
 
-A type change can pass store words from one entry to another. The new
-entry's first byte is written at C3 four edges after the table write at the
-earliest, when the last visit that saw the old type has already read its
-words, and the new entry reads its store only once it is running, long after
-the old entry's last byte. So a write and a read of one word always belong to
-one entry. Successive visits serve different tributaries, so one cycle of
-hold always suffices. The writer asserts this, and the top asserts
-that a write and a read of one address never meet. A held write still lands
-before any visit that counts its byte: that visit reads ``wptr_ram`` at C3
-or later and the store two edges after that.
+The slot match covers a type change that passes store words from one entry
+to another, a T1 or E1 slot that a set type makes part of a DS3. A visit
+that looked the slot up just before the table write reads the T1's words at
+the fourth edge after it, the same edge at which the DS3's first byte can be
+written there, under another entry. The opposite change passes through idle,
+so the new T1 or E1 writes its first byte well after the last visit of the
+DS3, and an entry that takes over words reads them only once it is running,
+long after the old entry's last byte. Successive visits serve different
+tributaries and slots, so one cycle of hold always suffices. The writer
+asserts this, and the top asserts that a write and a read of one address
+never meet. A held write still lands before any visit that counts its byte:
+that visit reads ``wptr_ram`` at C3 or later and the store two edges after
+that.
 
 Output calendar
 ---------------

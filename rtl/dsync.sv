@@ -118,6 +118,7 @@ module dsync #(
   logic [63:0]         es_read_data;
   logic                store_visit;
   logic [6:0]          store_entry;
+  logic [6:0]          store_slot;
   logic [3:0]          es_write_enable;
   logic [35:0]         es_write_addr;
   logic [15:0]         es_write_data;
@@ -307,6 +308,7 @@ module dsync #(
     .wptr_write_data (wptr_write_data),
     .store_visit     (store_visit),
     .store_entry     (store_entry),
+    .store_slot      (store_slot),
     .es_write_enable (es_write_enable),
     .es_write_addr   (es_write_addr),
     .es_write_data   (es_write_data),
@@ -346,6 +348,7 @@ module dsync #(
     .es_read_data     (es_read_data),
     .store_visit      (store_visit),
     .store_entry      (store_entry),
+    .store_slot       (store_slot),
     .visit_valid      (visit_valid),
     .visit_slot       (visit_slot),
     .visit_entry      (visit_entry),

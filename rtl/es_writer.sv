@@ -2,8 +2,8 @@
 // write-pointer table in a 512-address sweep and then reports ready. Each
 // FIFO word then runs four cycles: read of the tributary's wptr_ram entry,
 // capture, new pointer and event count with the store address, and the
-// writes. A store write to the tributary whose store the calendar reads at
-// the same edge is held for one cycle.
+// writes. A store write to the tributary or the slot that the calendar reads
+// at the same edge is held for one cycle.
 module es_writer #(
   parameter int SLOTS = 128
 ) (
@@ -28,6 +28,7 @@ module es_writer #(
   output logic [15:0]         wptr_write_data,
   input  logic                store_visit,
   input  logic [6:0]          store_entry,
+  input  logic [6:0]          store_slot,
   output logic [3:0]          es_write_enable,
   output logic [35:0]         es_write_addr,
   output logic [15:0]         es_write_data,
@@ -86,7 +87,7 @@ module es_writer #(
   logic       decrement;
   logic [5:0] events_next;
   logic [9:0] pointer_next;
-  logic [6:0] store_slot;
+  logic [6:0] word_slot;
 
   assign increment = njust && !pjust;
   assign decrement = pjust && !njust;
@@ -101,15 +102,16 @@ module es_writer #(
       end else begin
         pointer_next = pointer + 10'd1;
       end
-      store_slot = 7'(tag[1:0]) + {pointer[9:5], 1'b0} + 7'(pointer[9:5]);
+      word_slot = 7'(tag[1:0]) + {pointer[9:5], 1'b0} + 7'(pointer[9:5]);
     end else begin
       pointer_next = {5'd0, pointer[4:0] + 5'(present)};
-      store_slot = tag;
+      word_slot = tag;
     end
   end
 
   // C3 store write, held for one cycle when the calendar reads the same
-  // tributary's store at C3
+  // tributary's store or the same slot at C3. The slot match covers a T1 or
+  // E1 slot that has just become part of a DS3.
   logic       store_pending;
   logic       store_hold;
   logic [8:0] store_addr;
@@ -118,7 +120,7 @@ module es_writer #(
   logic [7:0] store_data;
   logic       store_meets;
 
-  assign store_meets = store_visit && store_entry == tag;
+  assign store_meets = store_visit && (store_entry == tag || store_slot == word_slot);
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     assign es_write_enable[b] = init_busy || (store_pending && store_bank == 2'(b) && !store_hold);
@@ -204,14 +206,14 @@ module es_writer #(
       store_hold <= stage1 && keep && present && store_meets;
 
       if (stage1 && keep && present) begin
-        store_addr <= {store_slot, pointer[4:3]};
+        store_addr <= {word_slot, pointer[4:3]};
         store_bank <= pointer[2:1];
         lane_mask <= {pointer[0], !pointer[0]};
         store_data <= data;
       end
 
       // One cycle of hold is enough, as consecutive visits serve different
-      // tributaries.
+      // tributaries and slots.
       assert (!(store_hold && store_meets))
         else $error("store write of tributary %0d would be held twice", tag);
       assert (!(wptr_read && wptr_write))

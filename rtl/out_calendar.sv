@@ -52,6 +52,7 @@ module out_calendar #(
   input  logic [63:0]        es_read_data,
   output logic               store_visit,
   output logic [6:0]         store_entry,
+  output logic [6:0]         store_slot,
 
   // Visit record
   output logic               visit_valid,
@@ -268,11 +269,12 @@ module out_calendar #(
     end
   end
 
-  // The writer holds a store write to this entry at the bank-read edge. The
-  // visit reads the store only if the entry turns out to be running, so the
-  // hold is a superset of the real meetings.
+  // The writer holds a store write to this entry or slot at the bank-read
+  // edge. The visit reads the store only if the entry turns out to be
+  // running, so the hold is a superset of the real meetings.
   assign store_visit = read_store;
   assign store_entry = read_entry;
+  assign store_slot = read_slot;
 
   // Capture
   logic        capture_valid;
@@ -362,7 +364,7 @@ module out_calendar #(
   logic [1:0] first_bank;
   logic [1:0] word_row;
   logic [4:0] segment;
-  logic [6:0] store_slot;
+  logic [6:0] first_slot;
   logic [6:0] following_slot;
   logic [8:0] first_addr;
   logic [8:0] second_addr;
@@ -373,21 +375,21 @@ module out_calendar #(
 
   always_comb begin
     if (capture_ds3) begin
-      store_slot = {5'd0, capture_entry[1:0]} + 7'(segment) + {1'b0, segment, 1'b0};
-      following_slot = (segment == 5'd27) ? {5'd0, capture_entry[1:0]} : store_slot + 7'd3;
+      first_slot = {5'd0, capture_entry[1:0]} + 7'(segment) + {1'b0, segment, 1'b0};
+      following_slot = (segment == 5'd27) ? {5'd0, capture_entry[1:0]} : first_slot + 7'd3;
     end else begin
-      store_slot = capture_slot;
+      first_slot = capture_slot;
       following_slot = capture_slot;
     end
   end
 
-  assign first_addr = {store_slot, word_row};
+  assign first_addr = {first_slot, word_row};
 
   always_comb begin
     if (first_bank != 2'd3) begin
       second_addr = first_addr;
     end else if (word_row != 2'd3) begin
-      second_addr = {store_slot, word_row + 2'd1};
+      second_addr = {first_slot, word_row + 2'd1};
     end else begin
       second_addr = {following_slot, 2'd0};
     end
