@@ -245,7 +245,7 @@ SIGNOFF_STEPS := gds views $(SIGNOFF_OWN) signoff-run
 
 .PHONY: signoff signoff-run
 signoff-run: $(FLOW_RESULTS)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_BUILD)/dsync
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_BUILD)/dsync
 
 signoff:
 	@passed=0; failed=0; \

@@ -39,7 +39,7 @@ for {set round 1} {$round <= $::env(DSYNC_PAD_ROUNDS)} {incr round} {
         if {$sum / [llength $entries] >= $mean - $tolerance} continue
         set pins [lmap entry $entries {sta::find_pin [lindex $entry 0]}]
         insert_buffer -buffer_cell $pad_master -load_pins $pins \
-            -buffer_name clock_pad_${round}_$padded -net_name clock_pad_${round}_$padded
+            -buffer_name clock_pad_${round}_$padded -net_name clock_pad_net_${round}_$padded
         incr padded
     }
     puts "Leaf balancing, round $round: $padded leaf nets padded"

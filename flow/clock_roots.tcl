@@ -48,7 +48,8 @@ proc put {inst x y} {
 }
 
 # Buffers at the given points between a net's driver and its loads. The
-# loads move to the last buffer's output, which is returned.
+# loads move to the last buffer's output, which is returned. Nets and
+# buffers never share a name, since a SPEF node names either one.
 proc buffer_path {net points name} {
     set block [ord::get_db_block]
     set loads {}
@@ -60,7 +61,7 @@ proc buffer_path {net points name} {
     foreach point $points {
         lassign $point x y
         set inst [odb::dbInst_create $block $::trunk_master ${name}_$index]
-        set output [odb::dbNet_create $block ${name}_$index]
+        set output [odb::dbNet_create $block ${name}_net_$index]
         $output setSigType CLOCK
         [$inst findITerm A] connect $previous
         [$inst findITerm X] connect $output
