@@ -153,7 +153,14 @@ to the decoder and any other word to the writer. The decoder frames packets
 by their index and judges a packet when its check byte is taken. At the next
 edge a packet that passes either writes the configuration table or pulses
 ``status_request`` to the fill monitor, and a packet that fails pulses
-``config_error``. The configuration table holds 14 bits per slot (type 2,
+``config_error``. The judgement at the check byte only compares it and its
+tag with registered results: at byte 1 the decoder registers the slot's DS3
+group, its range checks and the slot's type among each 16 slots, and at
+byte 2 the slot's type, the command with its target and whether the
+opcode's rules allow it, and the expected check byte. Only the decoder's own
+commands write the table, so the type cannot change within a packet. A
+status request is refused at the check byte if ``status_busy`` is high then.
+The configuration table holds 14 bits per slot (type 2,
 ``kp`` 4, ``ki`` 4, leak 4) in flip-flops behind one clock gate per slot, and
 a DS3 write opens the gates of all 28 slots of the DS3 in one cycle. A set
 type to T1, E1 or DS3 pulses ``seed_set`` to the calendar at the table write

@@ -1,8 +1,10 @@
 // Configuration packet decoder. Bytes are framed by the index in tag bits 1:0,
-// and a packet of indices 0 to 3 is judged when its check byte arrives. A
-// packet that passes becomes one registered command at the next edge: a
-// table write, a seed request or a status request. A packet that fails, or
-// that an unexpected index ends, gives a configuration error pulse.
+// and a packet of indices 0 to 3 is judged when its check byte arrives. The
+// slot's type and group, the command and whether its rules allow it are
+// worked out and registered as bytes 1 and 2 arrive, so the judgement of the
+// check byte itself is short. A packet that passes becomes one registered command at the next
+// edge: a table write, a seed request or a status request. A packet that
+// fails, or that an unexpected index ends, gives a configuration error pulse.
 module packet_decoder #(
   parameter int SLOTS = 128
 ) (
@@ -39,6 +41,7 @@ module packet_decoder #(
   logic [7:0] header;
   logic [7:0] slot_byte;
   logic [7:0] gains;
+  logic [7:0] check;
   logic       tag_fault;
 
   // A seed holds the next byte until the loop filter has written it.
@@ -54,11 +57,16 @@ module packet_decoder #(
   assign high_tag = cfg_tag[6:2] != 5'd0;
   assign collecting = expected != 2'd0;
 
-  // Current type of the addressed slot
-  logic [1:0] slot_types [128];
+  // Type of the addressed slot, among each 16 slots at byte 1 and among the
+  // groups at byte 2. Only the decoder's own commands write the table, so
+  // it cannot change within a packet.
+  localparam int GROUPS = 8;
+
+  logic [1:0] slot_types [GROUPS*16];
+  logic [1:0] group_types [GROUPS];
   logic [1:0] current;
 
-  for (genvar s = 0; s < 128; s++) begin : g_type
+  for (genvar s = 0; s < GROUPS * 16; s++) begin : g_type
     if (s < SLOTS) begin : g_used
       assign slot_types[s] = slot_config[s*14+12 +: 2];
     end else begin : g_unused
@@ -66,67 +74,65 @@ module packet_decoder #(
     end
   end
 
-  assign current = slot_types[slot_byte[6:0]];
+  // Slot number checks, also registered at byte 1
+  logic [1:0] group;
+  logic       slot_good;
+  logic       low_slot;
 
   // Packet fields
   logic [1:0] opcode;
   logic [1:0] new_type;
   logic [6:0] slot;
-  logic [1:0] group;
-  logic       check_good;
-  logic       form_good;
-  logic       slot_good;
-  logic       low_slot;
 
   assign opcode = header[7:6];
   assign new_type = header[5:4];
   assign slot = slot_byte[6:0];
-  assign group = 2'(slot % 7'd3);
-  assign check_good = (header ^ slot_byte ^ gains ^ 8'ha5) == cfg_byte;
-  assign form_good = check_good && !tag_fault && !high_tag && !slot_byte[7];
-  assign slot_good = 32'(slot) < SLOTS;
-  assign low_slot = slot < 7'd3;
+  assign current = group_types[slot_byte[6:4]];
 
-  // Command for a complete packet
-  logic       allowed;
+  // Command and its rules, registered at byte 2
+  logic       rules_good;
   logic       write_group;
   logic [6:0] target;
   logic [1:0] write_type;
+  logic       rules_next;
+  logic       group_next;
+  logic [1:0] type_next;
 
   always_comb begin
-    allowed = 1'b0;
-    write_group = 1'b0;
-    target = slot;
-    write_type = new_type;
+    rules_next = 1'b0;
+    group_next = 1'b0;
+    type_next = new_type;
     case (opcode)
       SET_TYPE: begin
         if (new_type == DS3) begin
-          allowed = low_slot;
-          write_group = 1'b1;
+          rules_next = low_slot;
+          group_next = 1'b1;
         end else if (new_type == IDLE) begin
-          allowed = 1'b1;
-          write_group = current == DS3;
+          rules_next = 1'b1;
+          group_next = current == DS3;
         end else begin
-          allowed = current != DS3;
+          rules_next = current != DS3;
         end
       end
       SET_GAINS: begin
-        allowed = current != IDLE && (current != DS3 || low_slot);
-        write_group = current == DS3;
-        write_type = current;
+        rules_next = current != IDLE && (current != DS3 || low_slot);
+        group_next = current == DS3;
+        type_next = current;
       end
       STATUS: begin
-        allowed = !status_busy;
+        rules_next = 1'b1;
       end
       default: begin
-        allowed = 1'b0;
+        rules_next = 1'b0;
       end
     endcase
-    allowed = allowed && form_good && slot_good;
-    if (write_group) begin
-      target = {5'd0, group};
-    end
+    rules_next = rules_next && slot_good && !slot_byte[7];
   end
+
+  // Judgement at the check byte
+  logic allowed;
+
+  assign allowed = rules_good && check == cfg_byte && !tag_fault && !high_tag && !(opcode == STATUS && status_busy);
 
   // Framing and commands
   logic complete;
@@ -140,6 +146,17 @@ module packet_decoder #(
       slot_byte <= '0;
       gains <= '0;
       tag_fault <= 1'b0;
+      for (int g = 0; g < GROUPS; g++) begin
+        group_types[g] <= IDLE;
+      end
+      group <= 2'd0;
+      slot_good <= 1'b0;
+      low_slot <= 1'b0;
+      rules_good <= 1'b0;
+      write_group <= 1'b0;
+      target <= 7'd0;
+      write_type <= IDLE;
+      check <= 8'd0;
       table_write <= 1'b0;
       table_group <= 1'b0;
       command_slot <= '0;
@@ -171,9 +188,20 @@ module packet_decoder #(
           expected <= expected + 2'd1;
           if (index == 2'd1) begin
             slot_byte <= cfg_byte;
+            for (int g = 0; g < GROUPS; g++) begin
+              group_types[g] <= slot_types[{g[2:0], cfg_byte[3:0]}];
+            end
+            group <= 2'(cfg_byte[6:0] % 7'd3);
+            slot_good <= 32'(cfg_byte[6:0]) < SLOTS;
+            low_slot <= cfg_byte[6:0] < 7'd3;
           end
           if (index == 2'd2) begin
             gains <= cfg_byte;
+            rules_good <= rules_next;
+            write_group <= group_next;
+            target <= group_next ? {5'd0, group} : slot;
+            write_type <= type_next;
+            check <= header ^ slot_byte ^ cfg_byte ^ 8'ha5;
           end
         end else begin
           expected <= 2'd0;
