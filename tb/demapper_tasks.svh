@@ -75,9 +75,13 @@ task automatic wait_locked(trib group[$], real timeout_us, string what);
     end
 endtask
 
+// Runs that read status from two threads take turns
 task automatic request_status(int slot, output status_t status);
   int count;
   int guard;
+  while (status_lock)
+    wait_cycles(1);
+  status_lock = 1'b1;
   guard = 0;
   while (request_active && guard < 5000) begin
     wait_cycles(1);
@@ -93,6 +97,7 @@ task automatic request_status(int slot, output status_t status);
   status = last_report;
   if (report_count == count)
     fail($sformatf("status request for slot %0d got no report", slot));
+  status_lock = 1'b0;
 endtask
 
 task automatic status_sweep(trib group[$], real gap_us);

@@ -92,11 +92,18 @@ module dsync_tb;
   endfunction
 
   // Clocks
+  // A held clk_core stops low, so that the core stops taking FIFO words.
+  bit core_clock_held = 1'b0;
+
   initial begin
     real period;
     if ($value$plusargs("period_ns=%f", period))
       core_half_ns = period / 2.0;
-    forever #(core_half_ns) clk_core = ~clk_core;
+    forever begin
+      #(core_half_ns);
+      if (!core_clock_held || clk_core)
+        clk_core = ~clk_core;
+    end
   end
 
   initial begin
@@ -107,6 +114,13 @@ module dsync_tb;
 
   always @(posedge clk_core)
     core_cycle <= core_cycle + 1;
+
+  // Times of the last clock edges
+  real core_edge_ns = 0.0;
+  real line_edge_ns = 0.0;
+
+  always @(posedge clk_core)
+    core_edge_ns = $realtime;
 
   // Configuration and alarm model
   config_table table_model;
@@ -133,6 +147,7 @@ module dsync_tb;
 
   // Demapper emulator state
   beat_t directed[longint];
+  bit directed_dropped[longint];
   beat_t cfg_queue[$];
   bit cfg_gap = 1'b0;
   bit line_hold = 1'b0;
@@ -148,8 +163,13 @@ module dsync_tb;
   bit core_quiet = 1'b1;
   longint quiet_until = 0;
   real core_rise_ns = 0.0;
+  longint frame_origin = 0;
+
+  // Cycle of the last beat before the latest slip seen
+  longint slip_after = -1;
 
   // Status requests and reports
+  bit status_lock = 1'b0;
   bit request_active = 1'b0;
   bit request_reported = 1'b0;
   int request_slot = 0;
@@ -281,7 +301,8 @@ module dsync_tb;
     if (t.just_queue.size() > 0 && t.just_queue[0] < 0) begin
       void'(t.just_queue.pop_front());
       beat.pjust = 1'b1;
-      t.due_base -= 1;
+      if (!t.free_events)
+        t.due_base -= 1;
       t.add_event(-1, core_cycle);
       return beat;
     end
@@ -290,7 +311,8 @@ module dsync_tb;
     if (t.just_queue.size() > 0 && t.just_queue[0] > 0) begin
       void'(t.just_queue.pop_front());
       beat.njust = 1'b1;
-      t.due_base += 1;
+      if (!t.free_events)
+        t.due_base += 1;
       t.add_event(1, core_cycle);
     end else if (t.just_queue.size() > 0 && t.just_queue[0] == 0 && t.backlog($realtime, core_cycle) > 0) begin
       void'(t.just_queue.pop_front());
@@ -366,7 +388,10 @@ module dsync_tb;
     if (directed.exists(capture_edge)) begin
       beat = directed[capture_edge];
       directed.delete(capture_edge);
-      take_cfg(beat);
+      if (directed_dropped.exists(capture_edge))
+        directed_dropped.delete(capture_edge);
+      else
+        take_cfg(beat);
       return beat;
     end
     if (line_hold)
@@ -408,6 +433,7 @@ module dsync_tb;
     forever begin
       @(posedge clk_line);
       line_edge++;
+      line_edge_ns = $realtime;
       #(line_drive_ns);
       beat = next_beat(line_edge + 1);
       if (trace && (beat.valid || beat.pjust || beat.njust || beat.cfg))
@@ -446,6 +472,7 @@ module dsync_tb;
     trib t;
     string error;
     bit slip_seen;
+    longint previous_beat;
     if (count == 0) begin
       fail($sformatf("data beat for tag %0d with liu_count 0", tag));
       return;
@@ -473,9 +500,13 @@ module dsync_tb;
     if (tag == trace_tag)
       $display("[%0.3f us] cycle %0d: %s tag %0d beat of %0d bits %03b, next stream bit %0d, %0d bytes sent",
                $realtime / 1000.0, core_cycle, type_name(t.kind), tag, count, bits, t.rpos, t.sent);
+    previous_beat = t.last_beat;
     error = t.receive(core_cycle, count, bits, calendar_ref, slip_seen);
-    if (slip_seen)
+    if (slip_seen) begin
       slip_total++;
+      if (previous_beat > slip_after)
+        slip_after = previous_beat;
+    end
     if (t.slip_resolved) begin
       t.slip_resolved = 1'b0;
       alarms.record_slip(t.tag, t.last_slip_kind == 2'd2);
@@ -541,8 +572,9 @@ module dsync_tb;
       fail($sformatf("status of slot %0d: configuration error %0b, expected %0b",
                      request_slot, status.config_error, cfg_error_expected));
     cfg_error_expected = 1'b0;
-    if (status.fifo_overflow)
-      fail($sformatf("status of slot %0d: FIFO overflow alarm set", request_slot));
+    if (status.fifo_overflow != alarms.fifo_overflow)
+      fail($sformatf("status of slot %0d: FIFO overflow alarm %0b, expected %0b", request_slot,
+                     status.fifo_overflow, alarms.fifo_overflow));
     if (kind != TYPE_IDLE && !slip_bits_match(underflow_bit, overflow_bit, status.slip, status.overflow))
       fail($sformatf("status of slot %0d: slip %0b overflow %0b after %0s underflow and %0s overflow slips",
                      request_slot, status.slip, status.overflow, underflow_bit ? "an" : "no",
@@ -660,9 +692,11 @@ module dsync_tb;
       fail("output bus not cleared at once by rst_core_n");
   endtask
 
+  // The frame counter starts when the synchronizer releases the core, two edges after the pin
   task automatic core_reset_rise();
     rst_core_n = 1'b1;
     core_rise_ns = $realtime;
+    frame_origin = core_cycle + 2;
     @(posedge clk_core);
     quiet_until = core_cycle + INIT_CYCLES;
     core_quiet = 1'b0;

@@ -269,14 +269,18 @@ task automatic test_config();
   beat_t beat;
 
   boot(300.0);
-  fill_range(84, 99, 1, junk_tags);
+  junk_tags.push_back(84);
+  fill_range(86, 98, 1, junk_tags);
   fill_range(101, 127, 1, junk_tags);
   junk_percent = 10;
 
-  // Accepted set type on a tag above 83
+  // Accepted set type on a tag above 83, and two more that must keep their type through every
+  // write and request to other slots below
   t1 = start_trib(9, TYPE_T1, 20.0);
   e1 = start_trib(100, TYPE_E1, -40.0);
   group = '{t1, e1};
+  group.push_back(start_trib(85, TYPE_E1, 25.0));
+  group.push_back(start_trib(99, TYPE_T1, -15.0));
   flush_cfg();
   expect_status(100, TYPE_E1, "E1 on slot 100");
   expect_status(9, TYPE_T1, "T1 on slot 9");
@@ -437,6 +441,13 @@ task automatic test_config();
   flush_cfg();
   wait_us(5.0);
   expect_status(100, TYPE_IDLE, "E1 on slot 100 set idle");
+
+  // Every slot above 83: the tributaries on 85 and 99 are intact, the rest idle and, where never
+  // configured, still cleared
+  for (int s = 84; s < SLOTS; s++) begin
+    status_t high;
+    request_status(s, high);
+  end
   wait_us(30.0);
 endtask
 
@@ -493,7 +504,8 @@ task automatic test_seed();
   trib changed[$];
 
   boot(400.0);
-  fill_range(84, 127, 1, junk_tags);
+  fill_range(84, 99, 1, junk_tags);
+  fill_range(101, 127, 1, junk_tags);
   junk_percent = 10;
   for (int s = 0; s < 63; s++)
     e1.push_back(start_trib(s, TYPE_E1, 50.0));
@@ -548,8 +560,150 @@ task automatic test_seed();
   wait_us(130.0);
   status_sweep(changed, 2.0);
   status_sweep(t1, 2.0);
+  seed_meets_status(100);
   if (slip_total != 0)
     fail($sformatf("%0d slips after seeding", slip_total));
+endtask
+
+// clk_core edges counted like core_cycle up to a later time, while the clock runs
+function automatic longint core_edges_at(real at_ns);
+  return core_cycle + longint'($floor((at_ns - core_edge_ns) / (2.0 * core_half_ns)));
+endfunction
+
+function automatic bit near_sweep(longint cycle);
+  longint offset;
+  offset = (cycle - frame_origin) % FRAME_CYCLES;
+  if (offset < 0)
+    offset += FRAME_CYCLES;
+  return offset < 1500 || offset > FRAME_CYCLES - 200;
+endfunction
+
+// A set type whose nco_freq write meets the calendar's read of the slot at the visit that a status
+// request captures, so that the report takes the seeded word through the bypass. The visit is moved
+// one clk_core cycle a step against the clk_core edge that follows the check byte's push, each step
+// once from T1 to E1 and once back. As the visit comes later, the report gives the old type and
+// word, then the old type with the new word, then the new type and word, and nothing else. Stream
+// beats pause around the packets, so that no word ahead of them delays their pop.
+task automatic seed_meets_status(int slot);
+  localparam int FIRST_OFFSET = 1;
+  localparam int LAST_OFFSET = 12;
+  int outcome[2][LAST_OFFSET + 1];
+  bit [1:0] old_kind;
+  bit [1:0] new_kind;
+  int visit_residue;
+  int seen_between;
+
+  if (calendar_ref < 0) begin
+    fail("no calendar reference for the seed against a status capture");
+    return;
+  end
+  report_checks = 1'b0;
+  queue_packet(set_type_packet(slot, TYPE_T1, 8, 14, 8));
+  flush_cfg();
+  old_kind = TYPE_T1;
+
+  // Visits of the slot read at E0, four edges before their beat would leave
+  visit_residue = int'((calendar_ref + slot - 4) % SLOTS);
+  for (int step = 0; step < 2 * (LAST_OFFSET - FIRST_OFFSET + 1); step++) begin
+    int offset;
+    longint check_edge;
+    longint push_edges;
+    int count;
+    int guard;
+    status_t status;
+    packet_t request;
+    packet_t change;
+
+    offset = FIRST_OFFSET + step / 2;
+    new_kind = old_kind == TYPE_T1 ? TYPE_E1 : TYPE_T1;
+    guard = 0;
+    while (request_active && guard < 5000) begin
+      wait_cycles(1);
+      guard++;
+    end
+    @(posedge clk_line);
+    #1.0;
+
+    // A check byte whose push edge lies clear of any clk_core edge, and whose visit falls at the offset
+    check_edge = -1;
+    for (longint candidate = line_edge + 20; candidate < line_edge + 4000; candidate++) begin
+      real push_ns;
+      real since_ns;
+      real period_ns;
+      period_ns = 2.0 * core_half_ns;
+      push_ns = line_edge_ns + real'(candidate + 1 - line_edge) * 2.0 * line_half_ns;
+      since_ns = push_ns - core_edge_ns;
+      since_ns -= $floor(since_ns / period_ns) * period_ns;
+      if (since_ns < 0.5 || since_ns > period_ns - 0.5)
+        continue;
+      push_edges = core_edges_at(push_ns);
+      if ((push_edges + offset - visit_residue) % SLOTS != 0 || near_sweep(push_edges))
+        continue;
+      check_edge = candidate;
+      break;
+    end
+    if (check_edge < 0) begin
+      fail($sformatf("no line edge puts slot %0d's visit %0d cycles after the check byte", slot, offset));
+      break;
+    end
+
+    request = status_packet(slot);
+    change = set_type_packet(slot, new_kind, 8, 14, 8);
+    for (int i = 0; i < 4; i++) begin
+      beat_t beat;
+      beat = NO_BEAT;
+      beat.valid = 1'b1;
+      beat.cfg = 1'b1;
+      beat.tag = request.tag[i];
+      beat.data = request.data[i];
+      directed[check_edge - 7 + i] = beat;
+      beat.tag = change.tag[i];
+      beat.data = change.data[i];
+      directed[check_edge - 3 + i] = beat;
+    end
+    count = report_count;
+    wait (line_edge == check_edge - 12);
+    line_hold = 1'b1;
+    wait (line_edge == check_edge + 1);
+    line_hold = 1'b0;
+    guard = 0;
+    while (report_count == count && guard < 3000) begin
+      wait_cycles(1);
+      guard++;
+    end
+    status = last_report;
+    if (report_count == count || status.slot != slot) begin
+      fail($sformatf("no status report for slot %0d at offset %0d", slot, offset));
+      break;
+    end
+
+    if (status.kind == old_kind && status.freq == nominal_word(old_kind))
+      outcome[step % 2][offset] = 0;
+    else if (status.kind == old_kind && status.freq == nominal_word(new_kind))
+      outcome[step % 2][offset] = 1;
+    else if (status.kind == new_kind && status.freq == nominal_word(new_kind))
+      outcome[step % 2][offset] = 2;
+    else
+      fail($sformatf("slot %0d from %s to %s, visit %0d cycles after the push: type %0d and word %0d", slot,
+                     type_name(old_kind), type_name(new_kind), offset, status.kind, status.freq));
+    old_kind = new_kind;
+  end
+  report_checks = 1'b1;
+
+  // Same outcome both ways, never going back, and the whole change inside the sweep
+  seen_between = 0;
+  for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+    if (outcome[0][offset] != outcome[1][offset] ||
+        (offset > FIRST_OFFSET && outcome[0][offset] < outcome[0][offset - 1]))
+      fail($sformatf("seed against a status capture: outcomes out of order at offset %0d", offset));
+    if (outcome[0][offset] == 1)
+      seen_between++;
+  end
+  if (outcome[0][FIRST_OFFSET] != 0 || outcome[0][LAST_OFFSET] != 2 || seen_between == 0)
+    fail("seed against a status capture: the sweep does not span the old word, the new word and both");
+  $display("FIGURE seed_bypass_offsets %0d", seen_between);
+  set_idle(slot);
+  flush_cfg();
 endtask
 
 // Core reset alone under a full-rate stream
@@ -659,6 +813,83 @@ task automatic wait_until_ready_from_rise(real us);
   line_accepting = 1'b1;
 endtask
 
+// Hold clk_core while the demapper sends twenty configuration bytes. The FIFO keeps the first
+// sixteen, four whole packets, and drops the fifth packet with the FIFO overflow alarm. Filler beats
+// for an idle slot first move the FIFO position at which the bytes land.
+task automatic fifo_fill(int slot, bit swap, int fillers);
+  packet_t packets[5];
+  bit [1:0] first_kind;
+  bit [1:0] second_kind;
+  longint first_edge;
+  beat_t beat;
+  int count;
+  int guard;
+
+  first_kind = swap ? TYPE_T1 : TYPE_E1;
+  second_kind = swap ? TYPE_E1 : TYPE_T1;
+  packets[0] = set_type_packet(slot, first_kind, 8, 14, 8);
+  packets[1] = set_type_packet(slot + 1, second_kind, 8, 14, 8);
+  packets[2] = set_gains_packet(slot, 9, 13, 7);
+  packets[3] = status_packet(slot + 1);
+  packets[4] = set_type_packet(slot + 2, second_kind, 8, 14, 8);
+
+  guard = 0;
+  while (request_active && guard < 5000) begin
+    wait_cycles(1);
+    guard++;
+  end
+  line_hold = 1'b1;
+  @(posedge clk_line);
+  #1.0;
+  for (int i = 0; i < fillers; i++) begin
+    beat = NO_BEAT;
+    beat.valid = 1'b1;
+    beat.tag = 7'd120;
+    beat.data = 8'(i);
+    directed[line_edge + 2 + i] = beat;
+  end
+
+  // The FIFO is empty and both pointers have crossed before the clock stops
+  repeat (fillers + 8) @(posedge clk_line);
+  core_clock_held = 1'b1;
+  repeat (3) @(posedge clk_line);
+  #1.0;
+  first_edge = line_edge + 2;
+  for (int p = 0; p < 5; p++)
+    for (int i = 0; i < 4; i++) begin
+      beat = NO_BEAT;
+      beat.valid = 1'b1;
+      beat.cfg = 1'b1;
+      beat.tag = packets[p].tag[i];
+      beat.data = packets[p].data[i];
+      directed[first_edge + 4 * p + i] = beat;
+      if (p == 4)
+        directed_dropped[first_edge + 4 * p + i] = 1'b1;
+    end
+  count = report_count;
+  wait (line_edge == first_edge + 21);
+  alarms.fifo_overflow = 1'b1;
+  #1.0;
+  core_clock_held = 1'b0;
+
+  // The stream resumes once the core has emptied the FIFO, since its backlog would be dropped
+  repeat (12) @(posedge clk_line);
+  line_hold = 1'b0;
+
+  guard = 0;
+  while (report_count == count && guard < 5000) begin
+    wait_cycles(1);
+    guard++;
+  end
+  if (report_count == count)
+    fail("no status report from the packets held in a full FIFO");
+  expect_status(slot, first_kind, "set type held in a full FIFO");
+  expect_status(slot + 2, TYPE_IDLE, "set type dropped at a full FIFO");
+  set_idle(slot);
+  set_idle(slot + 1);
+  flush_cfg();
+endtask
+
 // Line reset alone in mid-traffic
 task automatic test_line_reset();
   trib t1[$];
@@ -674,6 +905,11 @@ task automatic test_line_reset();
   flush_cfg();
   wait_locked(t1, 250.0, "T1 before the reset");
   wait_us(10.0);
+
+  // A full FIFO twice, at FIFO positions eight words apart. The alarm stays until the line reset.
+  fifo_fill(86, 1'b0, 0);
+  fifo_fill(86, 1'b1, 8);
+  expect_status(5, TYPE_T1, "T1 slot 5 after the FIFO overflow");
 
   // Bytes 0 and 1 of a packet, then the reset, then a packet in the first accepted cycle
   packet = set_type_packet(90, TYPE_E1, 8, 14, 8);
@@ -859,14 +1095,61 @@ task automatic test_reset_min();
   status_sweep(group, 1.0);
 endtask
 
+// Put each starved tributary back on its line rate at its next underflow slip, and each fast one at
+// its next overflow slip, when the slip has just recentred its store
+task automatic resume_after_slip(trib starved[$], trib fast[$]);
+  int under_mark[$];
+  int over_mark[$];
+  real waited;
+  bit busy;
+  foreach (starved[i])
+    under_mark.push_back(starved[i].under_slips);
+  foreach (fast[i])
+    over_mark.push_back(fast[i].over_slips);
+  waited = 0.0;
+  busy = 1'b1;
+  while (busy && waited < 300.0) begin
+    wait_us(2.0);
+    waited += 2.0;
+    busy = 1'b0;
+    foreach (starved[i])
+      if (starved[i].mode == SEND_OFF) begin
+        if (starved[i].under_slips > under_mark[i]) begin
+          starved[i].mode = SEND_RATE;
+          starved[i].rebase($realtime);
+        end else begin
+          busy = 1'b1;
+        end
+      end
+    foreach (fast[i])
+      if (fast[i].speed > 1.0) begin
+        if (fast[i].over_slips > over_mark[i])
+          fast[i].set_speed(1.0, $realtime);
+        else
+          busy = 1'b1;
+      end
+  end
+  if (busy)
+    fail("slipping tributaries did not slip again within 300 us");
+endtask
+
+task automatic wait_slip_since(longint cycle);
+  int waited;
+  waited = 0;
+  while (slip_after <= cycle && waited < 4000) begin
+    wait_cycles(32);
+    waited++;
+  end
+  if (slip_after <= cycle)
+    fail($sformatf("no slip seen after cycle %0d", cycle));
+endtask
+
 // Underflow slips on some tributaries and overflow slips on others, with every slot's alarms read back
 task automatic test_slip();
   trib group[$];
   trib starved[$];
   trib fast[$];
   status_t status;
-  real waited;
-  bit busy;
 
   boot(300.0);
   junk_percent = 10;
@@ -899,29 +1182,7 @@ task automatic test_slip();
     fast[i].slips_allowed = 1'b1;
     fast[i].set_speed(2.0, $realtime);
   end
-  waited = 0.0;
-  busy = 1'b1;
-  while (busy && waited < 300.0) begin
-    wait_us(2.0);
-    waited += 2.0;
-    busy = 1'b0;
-    foreach (starved[i])
-      if (starved[i].mode == SEND_OFF) begin
-        if (starved[i].under_slips > 0) begin
-          starved[i].mode = SEND_RATE;
-          starved[i].rebase($realtime);
-        end else begin
-          busy = 1'b1;
-        end
-      end
-    foreach (fast[i])
-      if (fast[i].speed > 1.0) begin
-        if (fast[i].over_slips > 0)
-          fast[i].set_speed(1.0, $realtime);
-        else
-          busy = 1'b1;
-      end
-  end
+  resume_after_slip(starved, fast);
   foreach (starved[i])
     if (starved[i].under_slips != 1 || starved[i].over_slips != 0) begin
       fail($sformatf("starved T1 %0d: %0d underflow and %0d overflow slips, expected 1 and 0", starved[i].tag,
@@ -934,6 +1195,26 @@ task automatic test_slip();
                      fast[i].tag, fast[i].over_slips, fast[i].under_slips));
       break;
     end
+
+  // The others read while these keep slipping. Each request waits for a slip seen after the last
+  // capture, so that an alarm that another slot's record had set would still be there to report.
+  // The bench does not follow the loop filter through repeated slips, so their words go unchecked.
+  foreach (starved[i]) begin
+    starved[i].mode = SEND_OFF;
+    starved[i].envelope_valid = 1'b0;
+  end
+  foreach (fast[i]) begin
+    fast[i].set_speed(3.0, $realtime);
+    fast[i].envelope_valid = 1'b0;
+  end
+  for (int s = 0; s < SLOTS; s++)
+    if (s % 8 != 0 && s % 8 != 2) begin
+      wait_slip_since(report_cycle);
+      request_status(s, status);
+    end
+  resume_after_slip(starved, fast);
+  wait_us(40.0);
+
   foreach (group[i])
     group[i].slips_allowed = 1'b0;
   wait_us(10.0);
@@ -950,13 +1231,110 @@ task automatic test_slip();
   $display("FIGURE forced_slips %0d", slip_total);
 endtask
 
-// One DS3, 28 T1 and 21 E1 in the three slot groups
+// Loop-filter checks that run beside another run's traffic
+int loop_checks_left = 0;
+
+// First clk_core edge of a frame's job sweep at or after a cycle
+function automatic longint sweep_after(longint cycle);
+  longint frames;
+  frames = (cycle - frame_origin + FRAME_CYCLES - 1) / FRAME_CYCLES;
+  if (frames < 0)
+    frames = 0;
+  return frame_origin + frames * FRAME_CYCLES;
+endfunction
+
+task automatic wait_until_cycle(longint cycle);
+  if (cycle > core_cycle)
+    wait_cycles(int'(cycle - core_cycle));
+endtask
+
+// One job with an integral shift of 0 on a fill that only falls, because the source has stopped.
+// The reports before and after the sweep bound the fill that the job saw, and the integrator moves
+// by 1024 times the error, where a shift of 2 would move it a quarter as far.
+task automatic integral_step(trib t);
+  longint sweep;
+  status_t earlier;
+  status_t later;
+  loop_state_t state;
+  int lo;
+  int hi;
+
+  wait_locked('{t}, 250.0, "T1 for the integral step");
+  sweep = sweep_after(t.run_cycle + 200) + FRAME_CYCLES;
+  while (sweep - 3200 < core_cycle)
+    sweep += FRAME_CYCLES;
+  wait_until_cycle(sweep - 3200);
+  t.mode = SEND_OFF;
+  queue_packet(set_gains_packet(t.tag, 15, 0, 0));
+  wait_until_cycle(sweep - 900);
+  request_status(t.tag, earlier);
+  wait_until_cycle(sweep + 1500);
+  request_status(t.tag, later);
+
+  // The word read before the sweep is the integrator to within 2, as kp is 15
+  state.leak_acc = 0;
+  state.last_count = 0;
+  state.baseline_pending = 1'b0;
+  state.integrator = earlier.freq - 2;
+  lo = loop_job(state, later.fill, 0, 256, 15, 0, 0).freq;
+  state.integrator = earlier.freq + 2;
+  hi = loop_job(state, earlier.fill, 0, 256, 15, 0, 0).freq;
+  if (later.fill > earlier.fill || later.freq < lo || later.freq > hi)
+    fail($sformatf("T1 slot %0d, ki 0: word %0d at fill %0d, then %0d at fill %0d, expected %0d to %0d",
+                   t.tag, earlier.freq, earlier.fill, later.freq, later.fill, lo, hi));
+  else
+    note($sformatf("T1 slot %0d, ki 0: word %0d at fill %0d, then %0d at fill %0d", t.tag, earlier.freq,
+                   earlier.fill, later.freq, later.fill));
+  set_idle(t.tag);
+  loop_checks_left--;
+endtask
+
+// About thirty justifications a frame of one sign, with leak rate 0, saturate the leak accumulator
+// within nine frames, where a wrap would flip its sign. Shifts of 0 then drive the integrator and
+// the word to their limits: 786,431 for the error that positive justifications leave, and 0 for
+// the other sign. A job takes at most 31 events, so the events are spread 4.1 us apart.
+task automatic leak_limits(trib minus, trib plus);
+  longint sweep;
+  status_t status;
+
+  minus.free_events = 1'b1;
+  plus.free_events = 1'b1;
+  wait_locked('{minus, plus}, 250.0, "tributaries for the leak limits");
+  sweep = sweep_after((minus.run_cycle > plus.run_cycle ? minus.run_cycle : plus.run_cycle) + 200) +
+          10 * FRAME_CYCLES;
+  while (core_cycle < sweep - 3000) begin
+    wait_us(4.1);
+    minus.just_queue.push_back(-1);
+    plus.just_queue.push_back(1);
+  end
+  queue_packet(set_gains_packet(minus.tag, 0, 0, 0));
+  queue_packet(set_gains_packet(plus.tag, 0, 0, 0));
+  wait_until_cycle(sweep + 1500);
+  request_status(minus.tag, status);
+  if (status.freq != FREQ_MAX)
+    fail($sformatf("%s slot %0d after %0d positive justifications: word %0d, expected %0d", type_name(minus.kind),
+                   minus.tag, minus.event_cycle.size(), status.freq, FREQ_MAX));
+  request_status(plus.tag, status);
+  if (status.freq != 0)
+    fail($sformatf("%s slot %0d after %0d negative justifications: word %0d, expected 0", type_name(plus.kind),
+                   plus.tag, plus.event_cycle.size(), status.freq));
+  set_idle(minus.tag);
+  set_idle(plus.tag);
+  loop_checks_left--;
+endtask
+
+// One DS3, 28 T1 and 21 E1 in the three slot groups, and beside them the loop filter's limits on
+// slots 120 to 122
 task automatic test_mixed();
   trib group[$];
+  trib integral;
+  trib minus;
+  trib plus;
   real start_ns;
 
   boot(300.0);
-  fill_range(84, 127, 1, junk_tags);
+  fill_range(84, 119, 1, junk_tags);
+  fill_range(123, 127, 1, junk_tags);
   for (int j = 1; j < DS3_SLOTS; j++)
     junk_tags.push_back(ds3_slot(0, j));
   for (int s = 65; s < 84; s += 3)
@@ -967,7 +1345,15 @@ task automatic test_mixed();
     group.push_back(start_trib(ds3_slot(1, j), TYPE_T1, random_ppm(32.0)));
   for (int j = 0; j < 21; j++)
     group.push_back(start_trib(ds3_slot(2, j), TYPE_E1, random_ppm(50.0)));
+  integral = start_trib(120, TYPE_T1, 0.0, 15, 15, 0);
+  minus = start_trib(121, TYPE_T1, 0.0, 15, 15, 0);
+  plus = start_trib(122, TYPE_E1, 0.0, 15, 15, 0);
   flush_cfg();
+  loop_checks_left = 2;
+  fork
+    integral_step(integral);
+    leak_limits(minus, plus);
+  join_none
   wait_locked(group, 250.0, "mixed load");
   mark_window(group);
   start_ns = $realtime;
@@ -978,6 +1364,8 @@ task automatic test_mixed();
   end
   wait_us(250.0 - ($realtime - start_ns) / 1000.0);
   report_rates(group, "mixed", $realtime - start_ns);
+  wait (loop_checks_left == 0);
+  flush_cfg();
   if (slip_total != 0)
     fail($sformatf("%0d slips in the mixed load", slip_total));
 endtask

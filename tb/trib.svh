@@ -37,6 +37,8 @@ class trib;
   longint due_base;
   int trickle_level;
   int just_queue[$];
+  // Events that leave the byte schedule alone, so that only the leak accumulator sees them
+  bit free_events;
   longint event_cycle[$];
   int event_delta[$];
   longint hold_until;
@@ -99,6 +101,7 @@ class trib;
     due_base = 0;
     trickle_level = 2;
     hold_until = 0;
+    free_events = 1'b0;
     kp = 8;
     ki = 14;
     leak = 8;
