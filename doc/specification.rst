@@ -261,7 +261,7 @@ every slot, but it writes nothing and sends no beat.
      - ``nco_state`` B writes the new state; both store banks read; the visit record and the beat to send are registered
    * - V3
      - E3
-     - bank-local capture registers take the store words
+     - bank-local capture registers take the store words; the place of each bit to send is registered one-hot, as a bank and a bit within its word
    * - V4
      - E4
      - bit selection into the output register, or a status beat when no data beat is due
@@ -306,7 +306,10 @@ a pending seed from the read-stage registers, in the cycle before E1.
 Where ``rp`` lies in the last word of a DS3 slot, the next word is word 0 of
 slot ``k + 3 * ((j + 1) mod 28)``. In the output stage the four bank words
 form a ring of 64 bits in which bit ``q`` of the store lies at ``q mod 64``,
-and the beat takes the ``n`` bits from ``rp mod 64``.
+and the beat takes the ``n`` bits from ``rp mod 64``. Their places are
+decoded at V3 from ``rp`` and ``n``, with no bank for a bit beyond ``n``, so
+that V4 is an AND-OR of the bank words rather than an adder and a 64-way
+multiplexer.
 
 The visit record carries the slot, its entry, type, gains and leak rate, the
 running bit after the update, the fill ``f``, an underflow flag, an overflow

@@ -445,10 +445,13 @@ module out_calendar #(
     end
   end
 
-  // Bank-local capture
+  // Bank-local capture, and the place of each bit to send, one-hot
+  // The bits are decoded here so that V4 is an AND-OR and not an adder and
+  // a 64-way multiplexer. A bit beyond the count gets no bank.
   logic [15:0] bank_word [4];
   logic [1:0]  store_count;
-  logic [5:0]  store_offset;
+  logic [3:0]  bit_bank [3];
+  logic [15:0] bit_place [3];
   logic [6:0]  store_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -457,14 +460,22 @@ module out_calendar #(
         bank_word[b] <= 16'd0;
       end
       store_count <= 2'd0;
-      store_offset <= 6'd0;
+      for (int m = 0; m < 3; m++) begin
+        bit_bank[m] <= 4'd0;
+        bit_place[m] <= 16'd0;
+      end
       store_tag <= 7'd0;
     end else begin
       for (int b = 0; b < 4; b++) begin
         bank_word[b] <= es_read_data[b*16 +: 16];
       end
       store_count <= beat_count;
-      store_offset <= beat_offset;
+      for (int m = 0; m < 3; m++) begin
+        logic [5:0] position;
+        position = beat_offset + 6'(m);
+        bit_bank[m] <= (2'(m) < beat_count) ? 4'd1 << position[5:4] : 4'd0;
+        bit_place[m] <= 16'd1 << position[3:0];
+      end
       store_tag <= beat_tag;
     end
   end
@@ -482,7 +493,10 @@ module out_calendar #(
       end
     end
     for (int m = 0; m < 3; m++) begin
-      bits[m] = (2'(m) < store_count) && ring[store_offset + 6'(m)];
+      bits[m] = 1'b0;
+      for (int b = 0; b < 4; b++) begin
+        bits[m] = bits[m] || (bit_bank[m][b] && (ring[b*16 +: 16] & bit_place[m]) != 16'd0);
+      end
     end
   end
 
