@@ -183,9 +183,9 @@ the FIFO does not fill behind the writer.
    * - edge
      - work
    * - C0
-     - word accepted and registered with its slot type, looked up in the cycle before; ``wptr_ram`` A reads the entry (the tag)
+     - word accepted and registered, with the slot types of the cycle before among each 16 slots; ``wptr_ram`` A reads the entry (the tag)
    * - C1
-     - entry captured: write pointer and event count
+     - entry captured: write pointer and event count; the slot type picked from the registered tag
    * - C2
      - registered for the writes: new event count (+1 for a negative, -1 for a positive justification, no change for both), new write pointer (wrapping at 32 or 896) when a byte is present, store bank, address, lane and byte
    * - C3
@@ -195,8 +195,8 @@ the FIFO does not fill behind the writer.
 
 The store address of byte ``p`` follows section Elastic store. For a DS3 the
 slot is ``k + 3 * p[9:5]``, computed at C2 from the captured pointer. A word
-for an idle slot, or for a DS3 tag above 2, is dropped at C0 without any
-write, but it still takes its four cycles. A T1 or E1 uses only the low five
+for an idle slot, or for a DS3 tag above 2, is dropped without any write,
+but it still takes its four cycles. A T1 or E1 uses only the low five
 bits of its write pointer, so a pointer above 31 left on entries 0 to 2 by an
 earlier DS3 does no harm, and the next byte brings it back into range.
 

@@ -51,8 +51,11 @@ module es_writer #(
 
   assign accept = word_valid && word_ready;
 
-  // C0 lookup of the slot type
+  // Slot type, looked up at C0 among each 16 slots and finished at C1 from
+  // the registered tag, so that the FIFO word's tag drives no 128-way
+  // multiplexer. The type is still the one of the cycle before C0.
   logic [1:0] slot_types [128];
+  logic [1:0] group_types [8];
   logic [1:0] word_type;
   logic       drop;
 
@@ -63,9 +66,6 @@ module es_writer #(
       assign slot_types[s] = IDLE;
     end
   end
-
-  assign word_type = slot_types[word[14:8]];
-  assign drop = word_type == IDLE || (word_type == DS3 && word[14:8] > 7'd2);
 
   // wptr_ram port A: the read at C0 and the write at C3 never meet.
   assign wptr_read = accept;
@@ -81,6 +81,9 @@ module es_writer #(
   logic [7:0] data;
   logic [9:0] pointer;
   logic [5:0] events;
+
+  assign word_type = group_types[tag[6:4]];
+  assign drop = word_type == IDLE || (word_type == DS3 && tag > 7'd2);
 
   // C2 arithmetic
   logic       increment;
@@ -142,6 +145,9 @@ module es_writer #(
       init_done <= 1'b0;
       stage0 <= 1'b0;
       stage1 <= 1'b0;
+      for (int g = 0; g < 8; g++) begin
+        group_types[g] <= IDLE;
+      end
       word_ready <= 1'b0;
       keep <= 1'b0;
       ds3 <= 1'b0;
@@ -176,8 +182,9 @@ module es_writer #(
 
       // C0
       if (accept) begin
-        keep <= !drop;
-        ds3 <= word_type == DS3;
+        for (int g = 0; g < 8; g++) begin
+          group_types[g] <= slot_types[{g[2:0], word[11:8]}];
+        end
         present <= word[18];
         pjust <= word[16];
         njust <= word[15];
@@ -187,6 +194,8 @@ module es_writer #(
 
       // C1
       if (stage0) begin
+        keep <= !drop;
+        ds3 <= word_type == DS3;
         pointer <= wptr_read_data[9:0];
         events <= wptr_read_data[15:10];
       end
