@@ -189,7 +189,7 @@ the FIFO does not fill behind the writer.
    * - C2
      - registered for the writes: new event count (+1 for a negative, -1 for a positive justification, no change for both), new write pointer (wrapping at 32 or 896) when a byte is present, store bank, address, lane and byte
    * - C3
-     - ``wptr_ram`` A writes the entry; the store write goes to its bank unless the calendar reads the same tributary's store at this edge
+     - ``wptr_ram`` A writes the entry; the store write goes to its bank unless the calendar reads the same tributary's store or the same slot at this edge
    * - C4
      - a held store write completes; the next word can be accepted
 
@@ -301,8 +301,9 @@ The words read at V2 are the word that holds bit ``rp`` and the next word of
 the store, which hold every bit that can be sent. They are read only for a
 running entry that is not being seeded. The read addresses depend only on
 the captured read pointer and are driven during the cycle before E2. The
-writer's hold takes the visit's entry and a flag for an active visit without
-a pending seed from the read-stage registers, in the cycle before E1.
+writer's hold takes the visit's entry and slot and a flag for an active
+visit without a pending seed from the read-stage registers, in the cycle
+before E1.
 Where ``rp`` lies in the last word of a DS3 slot, the next word is word 0 of
 slot ``k + 3 * ((j + 1) mod 28)``. In the output stage the four bank words
 form a ring of 64 bits in which bit ``q`` of the store lies at ``q mod 64``,
