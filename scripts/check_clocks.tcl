@@ -21,6 +21,7 @@ set ::clock_tree_built 1
 read_sdc $root/constraints/$mode.sdc
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
+    check_annotation
     set parasitics "extracted ([file tail $::env(CHECK_SPEF)])"
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl

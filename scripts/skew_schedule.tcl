@@ -25,6 +25,7 @@ set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
+    check_annotation
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
