@@ -7,3 +7,4 @@ grt-01,5ddfe82,global route,0.244,0.000,-0.040,0,,382779,20124,"global route of 
 cts-02,25d9cab,clock tree,0.026,0.000,0.080,,,379458,19823,"RTL addc012; trunk 300 um, no leaf padding; spread 0.840 ns core, 0.612 ns line (over 0.8 and 0.5)"
 cts-03,25d9cab,clock tree,0.060,0.000,0.080,,,381436,19889,"RTL 89c5fa4; trunk and leaf padding; insertion 2.604 ns func, 2.687 ns shift; spread 0.319 / 0.102 ns"
 cts-04,bb6c1b7,clock tree,0.048,0.000,0.077,,,382593,19990,"RTL 89c5fa4; trunk 450 um, clusters of gates and SRAM pins within 150 um; insertion 2.576 ns func, 2.659 ns shift"
+place-04,4285aea,global placement,0.436,0.000,-0.472,,,,13969,"RTL 4285aea, long paths cut in the RTL; func after repair_design with ideal clocks"
