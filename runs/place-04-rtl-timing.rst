@@ -52,7 +52,7 @@ before ``repair_timing``:
    * - figure
      - place-03
      - place-04
-   * - cells after synthesis, SRAMs included
+   * - cells after synthesis (ABC buffers removed)
      - 13,653
      - 13,969
    * - flip-flops
