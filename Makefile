@@ -216,7 +216,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_BUILD)/bench
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,mutants --out $(SIGNOFF_BUILD)/ci-function
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BUILD)/ci-function
 
 ci-early: $(FLOW_RESULTS)/3_3_place_gp.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_BUILD)/ci-early

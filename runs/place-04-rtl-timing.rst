@@ -78,3 +78,12 @@ Not checked
 No clock tree, routing or repair_timing in this run. Placement moved single
 paths by up to 3 ns between runs of nearly the same RTL, because size-1
 drivers still drive long wires here.
+
+Slots per round
+---------------
+
+The statement of work sets ``SLOTS`` between 96 and 128 to come nearest
+31,000 cells as placed. The first synthesis (place-02) gave 13,470 cells at
+128 slots, and fewer slots only remove table entries and flags, so 128 is
+the nearest and stays. With the clock tree and repair the placed design
+holds about 20,000 cells (cts-04).
