@@ -12,6 +12,7 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 source $root/scripts/clock_sinks.tcl
+source $root/scripts/spef_check.tcl
 
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib

@@ -14,6 +14,7 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 set corner $::env(CHECK_CORNER)
 set stage $::env(CHECK_STAGE)
 source $root/scripts/clock_sinks.tcl
+source $root/scripts/spef_check.tcl
 source $root/flow/skew_schedule.tcl
 
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
