@@ -1,8 +1,10 @@
 # Routing
 
 # Capacity: Metal2 carries most pin escapes and crowds detailed routing,
-# so global route leaves more of it free than of the upper layers.
+# so global route leaves more of it free than of the upper layers. The
+# same hook sets the hold margin of the repair after global route.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
+export DSYNC_ROUTE_HOLD_MARGIN = 0.05
 
 # Detailed routing starts only from a global route without overflow and
 # with setup within this many ns of met at the slow corner.

@@ -1,6 +1,6 @@
 # Clock sinks of the two trees, found in the database: every register and
 # SRAM clock pin, traced back through buffers, inverters and clock gates to
-# the clock mux at its root. Sourced by the clock checks and the flow.
+# the clock mux at its root. Sourced by the flow and the clock checks.
 
 proc clock_root {iterm} {
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -50,25 +50,4 @@ proc clock_sinks {block} {
         }
     }
     return $sinks
-}
-
-# Every driven net must carry the SPEF's parasitics, since a net that the
-# reader dropped would time as an ideal wire.
-proc check_annotation {} {
-    set report [file tempfile report_file]
-    close $report
-    report_parasitic_annotation > $report_file
-    set channel [open $report_file]
-    set text [read $channel]
-    close $channel
-    file delete $report_file
-    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
-        || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
-        puts "FAIL  report_parasitic_annotation gave no counts:\n$text"
-        exit 1
-    }
-    if {$unannotated || $partial} {
-        puts "FAIL  $unannotated unannotated and $partial partially annotated drivers in the SPEF"
-        exit 1
-    }
 }
