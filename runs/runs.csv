@@ -8,3 +8,6 @@ cts-02,25d9cab,clock tree,0.026,0.000,0.080,,,379458,19823,"RTL addc012; trunk 3
 cts-03,25d9cab,clock tree,0.060,0.000,0.080,,,381436,19889,"RTL 89c5fa4; trunk and leaf padding; insertion 2.604 ns func, 2.687 ns shift; spread 0.319 / 0.102 ns"
 cts-04,bb6c1b7,clock tree,0.048,0.000,0.077,,,382593,19990,"RTL 89c5fa4; trunk 450 um, clusters of gates and SRAM pins within 150 um; insertion 2.576 ns func, 2.659 ns shift"
 place-04,4285aea,global placement,0.436,0.000,-0.472,,,,13969,"RTL 4285aea, long paths cut in the RTL; func after repair_design with ideal clocks"
+run-05,739a52c,final,,,,0,0,381708,,"RTL 89c5fa4; trunk, padding, gates at their registers; global route WNS +0.305 / hold +0.061 fast; 0 DRC and antenna after detailed route (10 min); extraction later found broken (run-06)"
+run-06,1e8e408,final,,,,0,0,394302,,"RTL c7a41c1; global route WNS +0.206; 287 hold buffers (1.19%); SPEF left 1849 loaded drivers unannotated (trunk and padding nets named like their buffers); bank clocks read -0.132 ns from the mean"
+run-08,6cf347d,final,0.177,0.000,-0.010,0,0,399063,,"RTL d8e79c6; extracted, func: slow setup +0.177, fast hold -0.010 (a reset removal check); shift: slow +2.170, fast hold +0.010; insertion 2.423 / 2.460 ns, spread 0.334 / 0.119 ns; 384 hold buffers (1.57%)"
