@@ -1,0 +1,43 @@
+checks-01: our own sign-off scripts on bad inputs
+=================================================
+
+``make signoff`` runs, besides the sign-off command, the checks that the
+command does not measure. Each was seen to fail once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - bad input
+     - result
+   * - ``scripts/check_clocks.tcl``
+     - the tree of cts-01
+     - ``FAIL  core tree insertion delay 3.049 ns over 2.7``
+   * - ``scripts/check_clocks.tcl``
+     - the tree of cts-02
+     - ``FAIL  core tree arrival spread 0.840 ns over 0.8``
+   * - ``scripts/spef_check.tcl``, through the clock check
+     - run-06's SPEF
+     - ``FAIL  1849 loaded drivers without parasitics in the SPEF``
+   * - ``scripts/skew_schedule.tcl``
+     - a copy of ``flow/skew_schedule.tcl`` that marks the bank offset
+       built, on run-06's tree
+     - ``FAIL  es_banks at cts, slow: 4 clock pins at -0.027 ns from the mean, plan -0.300 ns``
+   * - ``scripts/hold_buffers.tcl``
+     - run-06's database with 5,761 fan-out buffers and NAND gates renamed
+       ``hold...``
+     - ``FAIL  6048 hold buffers, 48826 um2, 12.39% of 394215 um2 of standard cells (budget 8%)``
+   * - ``scripts/check_floorplan.tcl``, ``scripts/check_constraints.tcl``
+     - see ci-01
+     -
+
+Each exits 1 on these inputs, and ``make`` stops the step. Starting
+utilization stays in the floorplan check. The constraints limit no clock
+slew (``set_max_transition -clock_path``), so no clock-slew script is
+needed; sign-off's own clock-pin slew limit still applies.
+
+The clock checks and the skew schedule read the routed database's SPEF
+from the flow (``6_final.spef``, the flow's single set of extraction
+rules), not sign-off's per-corner parasitics. The scan flush and the
+four-state check come from ``mk/verify.mk`` and are run by the same
+target.
