@@ -702,14 +702,15 @@ and it reaches the line mux through a trunk of its own, a few rows under the
 core trunk and then up the input channel.
 
 The builder balances a gated branch against a free one only coarsely. After
-the tree, every leaf net whose registers or SRAM pins arrive more than 80 ps
-ahead of their tree's mean gets one ``sg13g2_buf_2`` in front of those sinks,
+the tree, every leaf net whose registers or SRAM pins arrive more than 100 ps
+ahead of their tree's mean gets one ``sg13g2_buf_4`` in front of those sinks,
 for up to six rounds. This brings the SRAM clock pins and the free line
 registers up to the mean.
 
-At the slow corner the latest core sinks are registers behind a clock gate:
-about 0.2 ns for the pin and the mux, 0.65 ns of trunk, 0.95 ns of tree to
-the gate, and 0.7 ns for the gate and its branch.
+At the slow corner, with parasitics estimated from placement, the latest core
+sinks are registers behind a clock gate: about 0.2 ns for the pin and the mux, 0.65 ns of trunk, 0.95 ns of tree to
+the gate, and 0.7 ns for the gate and its branch. The routed layout reads
+about 0.15 ns less.
 
 The plan proposed two intentional offsets. Neither is built, because timing
 with the tree shows that neither path needs one:
@@ -734,6 +735,6 @@ is therefore planned at its tree's mean arrival.
 
 After the tree the constraints are read again with the clocks propagated,
 so that port budgets count from the mean clock arrival, and timing is
-repaired at both corners at once. Hold is repaired with a margin of 80 ps.
-The hold buffers that repair inserts are held to 8% of the standard-cell
-area.
+repaired at both corners at once. Hold is repaired with a margin of 80 ps
+after the tree and 50 ps after global routing. The hold buffers that repair
+inserts are held to 8% of the standard-cell area.
