@@ -81,8 +81,8 @@ reason = "in test mode the reset pins drive both domains directly past their syn
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_in_port.u_fifo.write_gray", "u_in_port.u_fifo.read_gray"]
-reason = "FIFO pointers in Gray code, one bit changes per push or pop; each bit crosses through a sync_2ff"
+from = ["u_in_port.u_fifo.write_gray", "u_in_port.u_fifo.read_gray", "u_in_port.u_fifo.read_binary[4]", "u_in_port.u_fifo.write_binary[4]"]
+reason = "FIFO pointers in Gray code, one bit changes per push or pop; each bit crosses through a sync_2ff. The top bit of a Gray count equals the binary count's, so synthesis keeps one register for both and it is named after the binary count"
 
 [[crossing]]
 scheme = "synchroniser"
