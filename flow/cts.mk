@@ -19,7 +19,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 
 # Hold is repaired at both corners with a margin, since 30 ps of margin
 # in the flow left nothing at sign-off on this kit.
-export HOLD_SLACK_MARGIN = 0.08
+export HOLD_SLACK_MARGIN = 0.10
 export SETUP_SLACK_MARGIN = 0.05
 
 # Trunks: clk_core from its west pin to the centre of its sinks, clk_scan

@@ -13,3 +13,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # leave repair to the resize step, so that the placed database still shows
 # the starting cell area.
 export GPL_KEEP_OVERFLOW = 0
+
+# Repair
+# Fan-out trees of sg13g2_buf_1 ran at slews near 1 ns, and sign-off's
+# maximum-RC extraction then missed setup by 0.33 ns and the slew limit on
+# 24 pins where the flow's own extraction met both (run-09). Repair keeps
+# a fifth of the slew and capacitance limits in hand and buffers with
+# stronger cells.
+export DONT_USE_CELLS = sg13g2_buf_1
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20

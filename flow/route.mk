@@ -4,7 +4,7 @@
 # so global route leaves more of it free than of the upper layers. The
 # same hook sets the hold margin of the repair after global route.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
-export DSYNC_ROUTE_HOLD_MARGIN = 0.05
+export DSYNC_ROUTE_HOLD_MARGIN = 0.10
 
 # Detailed routing starts only from a global route without overflow and
 # with setup within this many ns of met at the slow corner.
