@@ -18,8 +18,7 @@ export GPL_KEEP_OVERFLOW = 0
 # Fan-out trees of sg13g2_buf_1 ran at slews near 1 ns, and sign-off's
 # maximum-RC extraction then missed setup by 0.33 ns and the slew limit on
 # 24 pins where the flow's own extraction met both (run-09). Repair keeps
-# a fifth of the slew and capacitance limits in hand and buffers with
-# stronger cells.
-export DONT_USE_CELLS = sg13g2_buf_1
+# a fifth of the slew and capacitance limits in hand, and sg13g2_buf_1 is
+# left out from synthesis on (flow/synth.mk).
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20

@@ -17,3 +17,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 8700
 # ABC leaves about one buffer for every logic cell. The floorplan step
 # removes them, and cell counts and areas are quoted without them.
 export REMOVE_ABC_BUFFERS = 1
+
+# The weakest buffer is left to no stage: repair built fan-out trees of it
+# that missed setup and slew at sign-off (run-09). The platform adds its
+# own cells to this list.
+export DONT_USE_CELLS = sg13g2_buf_1
