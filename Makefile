@@ -243,9 +243,12 @@ SIGNOFF_OWN := check-floorplan check-clocks-cts check-clocks-final skew-schedule
 	verify-final
 SIGNOFF_STEPS := gds views $(SIGNOFF_OWN) signoff-run
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff signoff-run
 signoff-run: $(FLOW_RESULTS)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_BUILD)/dsync
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/dsync
 
 signoff:
 	@passed=0; failed=0; \
