@@ -1,0 +1,35 @@
+name,figure,value
+dsync,bench_ds3_delivered_bps,1.34251e+08
+dsync,bench_ds3_offered_bps,1.34208e+08
+dsync,bench_ds3_rate_error_ppm,318
+dsync,bench_e1_delivered_bps,1.29035e+08
+dsync,bench_e1_offered_bps,1.29109e+08
+dsync,bench_e1_rate_error_ppm,578
+dsync,bench_forced_slips,704
+dsync,bench_low_fill_ds3_max,32
+dsync,bench_low_fill_ds3_min,25
+dsync,bench_low_fill_t1_max,10
+dsync,bench_low_fill_t1_min,3
+dsync,bench_mixed_delivered_bps,1.30884e+08
+dsync,bench_mixed_offered_bps,1.30976e+08
+dsync,bench_mixed_rate_error_ppm,702
+dsync,bench_seed_bypass_offsets,2
+dsync,bench_slips,0
+dsync,bench_t1_delivered_bps,1.29659e+08
+dsync,bench_t1_offered_bps,1.29707e+08
+dsync,bench_t1_rate_error_ppm,370
+dsync,bench_three_bit_beats,6504
+dsync,bench_visit_cycles,128
+dsync,cell_area_um2,408646
+dsync,core_area_um2,1.64751e+06
+dsync,die_area_um2,1.77039e+06
+dsync,excepted_endpoints,7238
+dsync,exceptions,13
+dsync,hold_slack_ns,0.005809
+dsync,max_delays_ns,8.7
+dsync,period_ns,8.7
+dsync,power_mw,25.7956
+dsync,setup_slack_ns,0.858189
+dsync,synth_cells,13961
+dsync,timed_endpoints,22926
+dsync,wire_length_um,1.44643e+06
