@@ -10,44 +10,57 @@ proportional-integral loop filter with a bit-leak integrator steers every
 oscillator once per 125 us frame. The block is one flat level in IHP SG13G2,
 built with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![placed layout](runs/place-04.png)
+![routed layout](runs/run-08.png)
 
-The design is **not signed off**. The trial netlist (RTL, testbench,
-constraints, flow through global placement) is complete and held by CI. The
-clock trees, routing and the whole sign-off run are in progress, and their
-figures are in `runs/`.
+The design is **not signed off**. The latest whole sign-off run
+(signoff-02, `make signoff` at commit 6a6b1b3, RTL frozen at d8e79c6) passed
+28 of the command's checks and failed one: the load on one SRAM output pin
+is 66.9 fF against the macro's 64 fF. Timing is closed in both modes at both
+corners. `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
+Figures are from signoff-02 (`runs/signoff-02.rst`, run-10 of
+`runs/runs.csv`) unless the row says otherwise. Our own scripts give the
+figures that the command does not measure.
+
+| target | specification | measured | source |
 |---|---|---|---|
-| calendar service, longest visit interval | 128 cycles at most | 128 | bench `workload`, 4285aea |
-| slips at full load | 0 | 0 | bench `workload`, 4285aea |
-| 3-bit beats at full load (E1 phase) | more than 0 | 6,504 | bench `workload`, 4285aea |
-| testbench, coverage, mutants | pass | 11 of 11 runs, 100% lines and branches, 30 of 30 and 19 of 20 mutants | CI run on 4285aea |
-| `SLOTS` | 96 to 128, nearest 31,000 cells | 128 | place-04 |
-| cells after synthesis (ABC buffers removed) | about 31,000 placed (estimate) | 13,969 | place-04 |
-| starting utilization (cells over core less SRAMs) | 52% | 35.3% (open) | CI run on 4285aea |
-| tools' utilization (macros counted) | | 58.6% | CI run on 4285aea |
-| SRAM area | 697,000 um2 at least | 697,161 um2 | place-02 |
-| die | 4:1 | 2,661.12 x 665.28 um | place-04 |
-| clk_core setup, slow corner, placed, ideal clocks | WNS within 0.44 ns of 0 | +0.436 ns, TNS 0 | place-04 |
-| hold, placed, before hold repair | | -0.472 ns | place-04 |
+| clk_core setup, slow corner, extracted, func | 8.70 ns, slack 0 or more | +0.858 ns | signoff-02 |
+| hold, fast corner, func and shift | 0 or more | +0.006 ns, +0.035 ns | signoff-02 |
+| insertion delay, clk_core and clk_line, slow | 2.7 ns at most | 2.447 ns and 1.564 ns (func), 2.484 ns and 2.361 ns (shift) | `make check-clocks-final`, run-10 |
+| arrival spread, clk_core and clk_line, slow | 0.8 ns and 0.5 ns at most | 0.250 ns and 0.248 ns | `make check-clocks-final`, run-10 |
+| skew schedule, planned against measured | within 100 ps | no offset built: both served paths keep about 1 ns of slack, and each register stays within 49 ps of the mean | `runs/skew_schedule.rst` |
+| hold-buffer area, fast corner | under 8% of cell area | 457 buffers, 1.83% | `runs/hold_buffers.rst` |
+| static IR drop per rail | 3% at most | 0.058% | signoff-02 |
+| calendar service, longest visit interval | 128 cycles at most | 128 | bench `workload` |
+| slips at full load, 3-bit beats | 0 slips | 0 slips, 6,504 beats of 3 bits | bench `workload` |
+| DRC, LVS, antennas, routing | clean | clean | signoff-02 |
+| SLOTS | 96 to 128, nearest 31,000 cells | 128 | place-04 |
+| cells | about 31,000 placed (estimate) | 13,969 after synthesis, 19,212 placed | place-04, signoff-02 |
+| starting utilization (cells over core less SRAMs) | 52% | 35.3% (open) | CI check on the placed design |
+| SRAM area | 697,000 um2 at least | 697,161 um2 | signoff-02 goals |
+| die, 4:1 | | 2,661.12 x 665.28 um | signoff-02 |
+| power on the workload, typical corner | | 25.8 mW | signoff-02 |
 
 The starting utilization misses its target because the north SRAM row
 (`nco_freq`, four banks and the input channel) needs 2,603 um of core width,
-which fixes a 4:1 die larger than the netlist needs. The design has one flat
-level, so there is no flat timing across a hierarchy to run.
+which fixes a 4:1 die larger than the netlist needs (`runs/rtl-freeze.rst`
+gives the derivation). The design has one flat level, so there is no flat
+timing across a hierarchy to run. No intentional clock offset was built,
+because placed and routed timing showed no path that needs one.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the RTL at full size with 128 slots, the
-reference model and the self-checking testbench, the constraints for both
-modes, and the flow through global placement with the floorplan, scan and
-constraint checks in CI.
+Closed: the specification (`doc/`), the RTL at full size with 128 slots
+(frozen at d8e79c6, see `runs/rtl-freeze.rst`), the reference model and the
+self-checking testbench (11 runs, 100% lines and branches, 30 of 30 and 19
+of 20 mutants, gate-level simulation on both netlists), constraints for both
+modes, the flow to GDS and hand-off views, the scan flush and four-state
+checks, and CI.
 
-Open: the whole sign-off run on the routed layout. `signoff/pending` lists
-every known miss with its figure.
+Open: one SRAM output over its load limit (fix in the flow at 873e6df,
+judged by the next run) and the starting utilization.
 
 ## Using it
 
@@ -62,6 +75,8 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make place` | synthesis, floorplan and global placement under `build/flow` |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
+| `make signoff` | the whole flow to GDS, the views, our own checks and `signoff run signoff/dsync.toml` |
+| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC under `build/views` |
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from
 the committed files.
