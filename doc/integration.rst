@@ -25,8 +25,8 @@ from the committed sources and are not kept in the repository.
      - ``dsync_slow.lib``, ``dsync_fast.lib``, ``dsync_typ.lib``
    * - netlist
      - ``dsync.v``
-   * - parasitics, per corner
-     - ``dsync_slow.spef``, ``dsync_fast.spef``
+   * - parasitics, from the flow's extraction
+     - ``dsync.spef``
    * - constraints
      - ``dsync_func.sdc``, ``dsync_shift.sdc``
 
