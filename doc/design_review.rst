@@ -70,8 +70,9 @@ was fixed as stated. The last column names the testbench run
      - ``nco_freq`` and ``nco_state`` sit in the north-west and south-west
        corners at the same x, and the update logic uses the west end of the
        middle band, open along its full height.
-     - floorplan check in CI (clear height at the west end); placed run
-       record
+     - floorplan check in CI (353.5 um clear at the west end, 101.8 um
+       needed); place-02 and later routed runs with no global-route
+       overflow
    * - R7
      - The quoted die was the core, and utilization was ambiguous: the tools
        count macros and read about 70% where the plan meant 52%.
@@ -85,8 +86,10 @@ was fixed as stated. The last column names the testbench run
        corner, so one planned figure cannot be within 100 ps at both.
      - medium
      - Each offset is planned per corner, and fast-corner hold is budgeted
-       with the fast values.
-     - skew schedule script (after the clock tree)
+       with the fast values. Routed timing then showed that neither planned
+       offset is needed, so none is built and both are planned at the mean.
+     - ``make skew-schedule`` at both corners, after the tree and after
+       routing (skew schedule table in the run records)
    * - R9
      - A reset of one domain reaches the other domain's port logic two or
        three cycles late, so beats still leave and a FIFO word may be popped
