@@ -13,15 +13,18 @@ built with OpenROAD-flow-scripts and our own Tcl hooks.
 ![routed layout](runs/run-08.png)
 
 The design is **not signed off**. The latest whole sign-off run
-(signoff-02, `make signoff` at commit 6a6b1b3, RTL frozen at d8e79c6) passed
-28 of the command's checks and failed one: the load on one SRAM output pin
-is 66.9 fF against the macro's 64 fF. Timing is closed in both modes at both
-corners. `signoff/pending` lists every open item with its figure.
+(signoff-03, `make signoff` at commit 969ff04, RTL frozen at d8e79c6) ends
+in SIGNOFF OPEN: every check passes except one electrical item, which is
+listed in `signoff/pending`. The load on `nco_freq`'s read data bit 2 is
+66.9 fF against the macro's 64 fF. Timing is closed in both modes at both
+corners. signoff-02 (commit 6a6b1b3) gave the same figures, and the flow's
+40 fF limit on SRAM outputs (873e6df) did not change that net.
 
 ## Targets and results
 
 Figures are from signoff-02 (`runs/signoff-02.rst`, run-10 of
-`runs/runs.csv`) unless the row says otherwise. Our own scripts give the
+`runs/runs.csv`), which signoff-03 repeated exactly, unless the row says
+otherwise. Our own scripts give the
 figures that the command does not measure.
 
 | target | specification | measured | source |
@@ -59,8 +62,8 @@ of 20 mutants, gate-level simulation on both netlists), constraints for both
 modes, the flow to GDS and hand-off views, the scan flush and four-state
 checks, and CI.
 
-Open: one SRAM output over its load limit (fix in the flow at 873e6df,
-judged by the next run) and the starting utilization.
+Open: one SRAM output over its load limit, which needs a buffer placed at
+the pin (an ECO on the routed database), and the starting utilization.
 
 ## Using it
 
