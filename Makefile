@@ -36,7 +36,7 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/post_floorplan.tcl \
 	flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl
 CTS_INPUTS = flow/cts.mk flow/clock_roots.tcl flow/post_cts.tcl flow/balance_leaves.tcl \
-	scripts/clock_sinks.tcl constraints/shift.sdc
+	flow/sram_outputs.tcl scripts/clock_sinks.tcl constraints/shift.sdc
 ROUTE_INPUTS = flow/route.mk flow/global_route_layers.tcl flow/global_route_slack.tcl flow/route_gate.tcl
 
 # Rewrite a stamp only when the hashes differ, so that its time moves

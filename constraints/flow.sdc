@@ -22,9 +22,3 @@ set_input_delay {*}$scan_mean -max 20.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$scan_mean -min 2.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$scan_mean -max 20.0 -add_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_mean -min 0.0 -add_delay [get_ports {scan_out[*]}]
-
-# SRAM outputs
-# The macros allow 64 fF on an output. Sign-off's maximum-RC extraction
-# read 67 fF on a net that the flow's own estimate kept under the margin,
-# so the flow repairs these nets against 40 fF.
-set_max_capacitance 0.040 [get_pins -of_objects [get_cells *.macro] -filter "direction == output"]

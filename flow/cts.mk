@@ -32,3 +32,9 @@ export DSYNC_TRUNK_SPACING = 450
 export DSYNC_PAD_CELL = sg13g2_buf_4
 export DSYNC_PAD_TOLERANCE = 0.10
 export DSYNC_PAD_ROUNDS = 6
+
+# SRAM outputs whose farthest load lies beyond the reach (um) get a buffer
+# at the macro, offset (um) from the pin past its keep-out
+export DSYNC_SRAM_REACH = 150
+export DSYNC_SRAM_OFFSET = 25
+export DSYNC_SRAM_BUFFER = sg13g2_buf_4

@@ -9,6 +9,7 @@ source $::env(FLOW_CONSTRAINTS)/flow.sdc
 estimate_parasitics -placement
 
 source $::env(FLOW_SCRIPTS)/balance_leaves.tcl
+source $::env(FLOW_SCRIPTS)/sram_outputs.tcl
 estimate_parasitics -placement
 
 proc report_corner_slack {title} {
