@@ -524,8 +524,8 @@ Floorplan
 
 The outline follows from the SRAM rows, not from the cell area. At the
 specification's starting utilization of 52% (standard-cell area over the
-core less the SRAMs) the netlist of commit 89c5fa4 asks for a core of
-1,307,727 um2:
+core less the SRAMs) the netlist of commit d8e79c6 asks for a core of
+1,342,156 um2:
 
 .. list-table::
    :header-rows: 1
@@ -533,19 +533,19 @@ core less the SRAMs) the netlist of commit 89c5fa4 asks for a core of
    * - figure
      - value
    * - standard cells after synthesis, ABC buffers removed
-     - 256,444 um2
-   * - scan flip-flops in place of plain ones (3,332)
-     - +48,365 um2
+     - 268,279 um2
+   * - scan flip-flops in place of plain ones (3,750)
+     - +54,432 um2
    * - tie cells, one for each constant SRAM pin
      - +12,686 um2
    * - starting cell area
-     - 317,495 um2
+     - 335,397 um2
    * - SRAMs
      - 697,161 um2
    * - core at 52%
-     - 317,495 / 0.52 + 697,161 = 1,307,727 um2
+     - 335,397 / 0.52 + 697,161 = 1,342,156 um2
 
-A 4:1 die of that area would be about 2,381 by 595 um. The north row,
+A 4:1 die of that area would be about 2,411 by 603 um. The north row,
 however, holds ``nco_freq`` (702.83 um), the four banks (402.61 um each),
 three gaps of 30 um and the 200 um input channel, 2,603.27 um in all. With
 the 17.5 um core margin the die must be at least 2,638.79 um wide, and at 4:1
@@ -569,7 +569,7 @@ both rails end on the core edge:
      - 17.76 um
      - 18.90 um
 
-The starting utilization is then 33.4%. A smaller core cannot hold the north
+The starting utilization is then 35.3%. A smaller core cannot hold the north
 row, and moving ``es_bank0`` to the south row does not help, since that row
 would then need about 2,550 um and the output channel would no longer lie
 under the input channel. ``flow/outline.tcl`` prints this derivation for
@@ -630,7 +630,10 @@ table, the calendar's read side, the fill monitor and the loop filter.
 Every SRAM has a keep-out of 10 um at its sides and 20 um at its pin edge,
 where the pin escapes need room. Neighbours in a row stand 30 um apart, and
 the 10 um strip between their keep-outs carries a soft blockage, so that
-the placer leaves it to the escapes and to repair buffers. The pin regions
+the placer leaves it to the escapes and to repair buffers. An SRAM output
+whose farthest load lies more than 150 um away gets a buffer 25 um from
+its pin, just past the keep-out, because the macros allow only 64 fF on an
+output. The pin regions
 stay twice the keep-out away from the SRAMs, so that a port buffer lands
 right behind its pin:
 
