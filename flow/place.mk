@@ -18,7 +18,10 @@ export GPL_KEEP_OVERFLOW = 0
 # Fan-out trees of sg13g2_buf_1 ran at slews near 1 ns, and sign-off's
 # maximum-RC extraction then missed setup by 0.33 ns and the slew limit on
 # 24 pins where the flow's own extraction met both (run-09). Repair keeps
-# a fifth of the slew and capacitance limits in hand, and sg13g2_buf_1 is
-# left out from synthesis on (flow/synth.mk).
-export SLEW_MARGIN = 20
+# a fifth of the capacitance limit in hand, and sg13g2_buf_1 is left out
+# from synthesis on (flow/synth.mk). With a fifth of the slew limit too, a
+# sg13g2_nor2_1 still reached 2.71 ns at sign-off against 2.51 ns, where
+# global route had estimated under 2.0 ns (signoff-04), so repair keeps
+# two fifths of it.
+export SLEW_MARGIN = 40
 export CAP_MARGIN = 20
