@@ -14,3 +14,4 @@ run-08,6cf347d,final,0.177,0.000,-0.010,0,0,399063,,"RTL d8e79c6; extracted, fun
 run-09,3b011a3,final,0.284,0.000,-0.011,0,0,398828,,"RTL d8e79c6; the sign-off database; global route WNS +0.108 / hold +0.052 fast with a 50 ps margin; extracted func fast hold still -0.011 (reset removal); shift slow +2.195, fast hold +0.010; insertion 2.437 / 2.474 ns, spread 0.343 / 0.125 ns; 371 hold buffers (1.52%); starting utilization 35.3%"
 run-10,6a6b1b3,final,0.858,0.000,0.006,0,0,408646,,"RTL d8e79c6; no sg13g2_buf_1, 20% slew and capacitance margins, 100 ps hold margins; sign-off's figures: setup slow +0.858, hold fast +0.006 (func) and +0.035 (shift); 457 hold buffers (1.83%); IR drop 0.058%; only one SRAM output over its 64 fF (66.9 fF)"
 signoff-03,969ff04,final,0.858,0.000,0.006,0,0,408646,19212,"make signoff with 873e6df; SIGNOFF OPEN; same figures as run-10; nco_freq.macro/A_DOUT[2] still 66.92 fF against 64"
+run-11,1807429,final,0.881,0.000,0.010,0,0,408806,,"RTL d8e79c6; 12 SRAM outputs buffered at the macro; sign-off: capacitance met, slack met at every corner (hold +0.010 func fast, +0.026 shift fast), 9 pins over the slew limit (2.708 ns on a sg13g2_nor2_1 net against 2.507)"
