@@ -25,11 +25,11 @@ dsync,core_area_um2,1.64751e+06
 dsync,die_area_um2,1.77039e+06
 dsync,excepted_endpoints,7238
 dsync,exceptions,13
-dsync,hold_slack_ns,0.005809
+dsync,hold_slack_ns,0.001797
 dsync,max_delays_ns,8.7
 dsync,period_ns,8.7
 dsync,power_mw,25.7956
-dsync,setup_slack_ns,0.858189
+dsync,setup_slack_ns,1.1349
 dsync,synth_cells,13961
 dsync,timed_endpoints,22926
 dsync,wire_length_um,1.44643e+06
