@@ -738,6 +738,6 @@ is therefore planned at its tree's mean arrival.
 
 After the tree the constraints are read again with the clocks propagated,
 so that port budgets count from the mean clock arrival, and timing is
-repaired at both corners at once. Hold is repaired with a margin of 80 ps
-after the tree and 50 ps after global routing. The hold buffers that repair
+repaired at both corners at once. Hold is repaired with a margin of 100 ps
+after the tree and again after global routing. The hold buffers that repair
 inserts are held to 8% of the standard-cell area.

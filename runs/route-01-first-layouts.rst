@@ -77,6 +77,9 @@ rules, one corner and one mode per session:
      - 1.097 ns
      - 0.160 / 0.067 ns
 
+.. image:: run-08.png
+   :width: 100%
+
 The bank clocks came back to -0.039 ns from the mean at slow and the V1
 capture registers to -0.045 ns, so the skew schedule passes. 384 hold
 buffers take 1.57% of the standard-cell area. The flow's own IR analysis
