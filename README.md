@@ -13,12 +13,13 @@ built with OpenROAD-flow-scripts and our own Tcl hooks.
 ![routed layout](runs/run-08.png)
 
 The design is **not signed off**. The latest whole sign-off run
-(signoff-03, `make signoff` at commit 969ff04, RTL frozen at d8e79c6) ends
-in SIGNOFF OPEN: every check passes except one electrical item, which is
-listed in `signoff/pending`. The load on `nco_freq`'s read data bit 2 is
-66.9 fF against the macro's 64 fF. Timing is closed in both modes at both
-corners. signoff-02 (commit 6a6b1b3) gave the same figures, and the flow's
-40 fF limit on SRAM outputs (873e6df) did not change that net.
+(signoff-05, flow at ff7002a, RTL frozen at d8e79c6, `runs/`) met every
+check of the command. Its verdict was still FAIL only because two rows of
+`signoff/pending` covered nothing (since removed) and the recorded setup
+figure had moved (renewed in `runs/signoff.csv` with `--only slack`). No whole
+run has been made since those two changes. Setup slack is +1.135 ns at the
+slow corner and hold +0.002 ns at the fast corner (func). The one remaining
+listed miss is the starting utilization.
 
 ## Targets and results
 
@@ -62,8 +63,8 @@ of 20 mutants, gate-level simulation on both netlists), constraints for both
 modes, the flow to GDS and hand-off views, the scan flush and four-state
 checks, and CI.
 
-Open: one SRAM output over its load limit, which needs a buffer placed at
-the pin (an ECO on the routed database), and the starting utilization.
+Open: the starting utilization, a whole sign-off run after the pending
+list was cleared, and fast-corner hold, which passes by only 2 ps.
 
 ## Using it
 
