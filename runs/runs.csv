@@ -22,3 +22,5 @@ signoff-06,5c289c9,final,0.187,0.000,0.006,0,0,416325,,"make signoff-run on run-
 run-14,753d8a1,final,0.384,0.000,0.059,0,0,414541,,"fitted wire and via parasitics; global route WNS +0.137; leaf padding settled in five rounds; sign-off figures: every timing, electrical, layout and deck check met; 434 hold buffers (1.71%); SRAM clock pins within 31 ps of the mean; 26.5 mW"
 signoff-07,753d8a1,final,0.384,0.000,0.059,0,0,414541,,"make signoff-run on run-14: SIGNOFF FAIL on the record alone (figures moved with the outline); own checks all passed"
 signoff-08,753d8a1,final,0.384,0.000,0.059,0,0,414541,,"make signoff-run --record on run-14: SIGNOFF PASS; runs/signoff.csv renewed"
+ci-02,f0d292f,global placement,,,,,,335965,14675,".ci/run on a fresh clone with an empty HOME: 4 passed, 0 failed; starting utilization 51.3%"
+signoff-09,f0d292f,final,0.384,0.000,0.059,0,0,414541,,"release 1.0: make signoff from a clean checkout with an empty build folder: 10 passed, 0 failed, SIGNOFF PASS dsync: 29 passed; final database identical to run-14's"

@@ -74,8 +74,14 @@ On the first floorplan, fast-corner hold signed off at +0.002 ns while the
 flow read +0.092 ns on the same database. On run-14 the flow's final
 report reads +0.05 ns and sign-off +0.059 ns, and the last hold repair (at
 global route, with 100 ps of margin) now times on the fitted figures, 11%
-lighter at the fast corner as sign-off times it. The cause of the old gap
-is given in ``runs/eco-01-hold.rst``.
+lighter at the fast corner as sign-off times it. What was read of the old
+gap: the flow's final report read one nominal extraction for both corners,
+where sign-off takes 12% off the capacitance at the fast corner, and the
+last hold repair, at global route, timed the wires on the platform's
+figures, which read Metal5 at 0.086 fF/um against the extraction's 0.204
+and a via at 2 ohm against 20 (``runs/rc-01-fit.rst``). The old gap was not
+taken apart path by path on the first floorplan's database, so the share
+of each cause in its 90 ps is not known.
 
 The worst setup path is now the NCO update, from ``capture_freq`` into the
 ``nco_state`` write (+0.384 ns). The plan's early V1 capture offset would
