@@ -38,8 +38,9 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/post_floorplan.tcl \
 	flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/parasitics.tcl scripts/clock_sinks.tcl
 CTS_INPUTS = flow/cts.mk flow/clock_roots.tcl flow/post_cts.tcl flow/balance_leaves.tcl \
-	flow/sram_outputs.tcl scripts/clock_sinks.tcl constraints/shift.sdc
-ROUTE_INPUTS = flow/route.mk flow/global_route_layers.tcl flow/global_route_slack.tcl flow/route_gate.tcl
+	flow/sram_outputs.tcl flow/corner_slack.tcl scripts/clock_sinks.tcl constraints/shift.sdc
+ROUTE_INPUTS = flow/route.mk flow/global_route_layers.tcl flow/global_route_slack.tcl flow/route_gate.tcl \
+	flow/corner_slack.tcl
 
 # Rewrite a stamp only when the hashes differ, so that its time moves
 # only with the content.
@@ -94,8 +95,16 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
 	$(ORFS) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# The ECO of mk/eco.mk times the routed database on sign-off's parasitics
+# and repairs what misses there; its result is the routed database.
+include mk/eco.mk
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb
+	cp $< $@
+	$(ORFS) do-5_route.sdc
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish

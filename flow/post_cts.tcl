@@ -12,14 +12,7 @@ source $::env(FLOW_SCRIPTS)/balance_leaves.tcl
 source $::env(FLOW_SCRIPTS)/sram_outputs.tcl
 estimate_parasitics -placement
 
-proc report_corner_slack {title} {
-    puts "\n$title"
-    foreach corner $::env(CORNERS) {
-        puts [format "  %-5s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f TNS %9.3f" $corner \
-            [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-            [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
-    }
-}
+source $::env(FLOW_SCRIPTS)/corner_slack.tcl
 
 report_clock_latency -digits 3
 report_corner_slack "Slack with the tree, before repair"

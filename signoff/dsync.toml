@@ -3,10 +3,15 @@ include = "signoff/dsync.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow variant whose layout is judged: base, or a trial of the ECO on
+# it (signoff run ... -D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/dsync/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/dsync/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/dsync/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/dsync/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/dsync/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

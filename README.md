@@ -72,9 +72,12 @@ Open and weak:
   so it stays a listed survivor. A k-induction proof of that reason, with
   the loop filter's datapath cut and the job spacing assumed, passed in a
   scratch folder and is not part of the repository.
-- The last repair runs at global route on the fitted estimates, not on the
-  routed layout's own extraction. The two now agree within 9 ps on hold,
-  and no violation is left for an ECO on the routed database to fix.
+- The ECO stage on the routed database (`make eco`, `runs/eco-01.rst`)
+  times the layout on sign-off's parasitics in both modes at both corners
+  and repairs what misses there. On the release layout it found no miss
+  and passed the database on unchanged, so its repair path has run only in
+  a trial that asked for 100 ps of hold slack (106 delay cells, routed
+  clean, hold +0.109 ns at sign-off), not on a real miss.
 - The LEF obstructs the block from x 0 to 2,401.44 um; the 17.76 um strip
   along the east die edge, which holds nothing of the block, is left open.
 - The Liberty views cover mode func; scan shift is timed flat from the
@@ -116,6 +119,8 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make place` | synthesis, floorplan and global placement under `build/flow` |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
+| `make eco` | the routed database timed on sign-off's parasitics, and repaired and routed again where it misses |
+| `make eco-trial ECO_VARIANT=NAME DSYNC_ECO_HOLD_TARGET=NS` | the same ECO under other targets, in a variant of its own, to GDS |
 | `make signoff` | the whole flow to GDS, the views, our own checks and `signoff run signoff/dsync.toml` |
 | `make congestion-image` | a picture of global-route congestion after the tree |
 | `make exceptions` | the timed endpoints of both modes by exception, into `runs/exceptions.rst` |
