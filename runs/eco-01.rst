@@ -39,8 +39,9 @@ byte for byte equal to run-14's (SHA-1 856b132c).
 Trial: the repair path
 ----------------------
 
-Nothing misses on the release layout, so the repair was run as a trial,
-``make eco-trial ECO_VARIANT=hold100_eco DSYNC_ECO_HOLD_TARGET=0.10``,
+Nothing misses on the release layout, so the repair was run as a trial at
+commit 992e05b,
+``make eco-trial ECO_VARIANT=hold100b_eco DSYNC_ECO_HOLD_TARGET=0.10``,
 which asks for 100 ps of hold slack at sign-off's parasitics, the margin
 that the flow's last hold repair at global route aims at. Its result stays
 in its own variant; the flow's database is not changed.
@@ -54,6 +55,7 @@ in its own variant; the flow's database is not changed.
    ECO: 106 new or resized cells
    ECO: 211 nets with new or changed pins
    ECO: 19409 signal wires cleared for detailed routing
+   Route gate: setup WNS 0.384 ns at global route, limit -0.30 ns
    [INFO DRT-0199]   Number of violations = 7237.     (first pass)
    [INFO DRT-0199]   Number of violations = 0.        (after 6 passes; then antenna repair, 122 to 0)
    ECO check 5_3_fillcell.odb: func slow misses 0 setup 0.3443 hold 0.2576 slew 0 capacitance 0 fanout 0
@@ -62,9 +64,13 @@ in its own variant; the flow's database is not changed.
    ECO check 5_3_fillcell.odb: shift fast misses 0 setup 18.6562 hold 0.1092 slew 0 capacitance 0 fanout 0
    eco: no miss left after the ECO
 
-The trial's final database was then judged by the sign-off command with
-``-D variant=hold100_eco --only slack,electrical,clocks,parasitics,corners,placement,routing,antenna,equiv,drc,lvs``:
-all 11 checks passed (``SIGNOFF PARTIAL``, as any run with ``--only``).
+A first trial (variant ``hold100_eco``), run before the gate slack of the
+repair session was moved ahead of legalisation, gave the same final DEF
+byte for byte. Each trial's final database was judged by the sign-off
+command with ``-D variant=NAME --only
+slack,electrical,clocks,parasitics,corners,placement,routing,antenna,equiv,drc,lvs``:
+all 11 checks passed on both (``SIGNOFF PARTIAL``, as any run with
+``--only``).
 
 .. list-table::
    :header-rows: 1
