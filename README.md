@@ -17,12 +17,13 @@ on run-14 (signoff-08, `runs/signoff-07.rst`, flow and RTL at commit
 753d8a1), and our own scripts passed on the same database. It is built on
 the outline that the specification's 52% starting utilization gives, and
 `signoff/pending` is empty. Release 1.0 (below) repeats it from a clean
-checkout of commit f0d292f, with the same final database and figures.
+checkout of commit 992e05b under the command's release bars, with the same
+final database and figures.
 
 ## Targets and results
 
 Figures are from signoff-08 and run-14 (commit 753d8a1) unless the row says
-otherwise; the release run signoff-09 (commit f0d292f) gave each of them
+otherwise; the release run signoff-10 (commit 992e05b) gave each of them
 again on the same final database. Our own scripts give the figures that the command does not
 measure.
 
@@ -82,29 +83,38 @@ Open and weak:
   along the east die edge, which holds nothing of the block, is left open.
 - The Liberty views cover mode func; scan shift is timed flat from the
   netlist, SPEF and `dsync_shift.sdc` (`doc/integration.rst`).
+- At a release of over 10,000 cells the sign-off command's DRC leaves out
+  the kit's extra rules, so signoff-10 ran only the main ones; signoff-09,
+  without the release bars, ran both on the same final database and
+  passed.
 
 ## Release 1.0
 
-Release 1.0 is commit f0d292f. `make signoff` ran on a clean checkout of
-it, with `build/` linked to an empty folder (signoff-09,
-`runs/signoff-09.rst`): the flow to GDS, the views, our own checks and the
-sign-off command, ending `10 passed, 0 failed`. The command's verdict:
+Release 1.0 is commit 992e05b (tag `v1.0`). `make signoff
+SIGNOFF_FLAGS=--release` ran on a clean clone of it, with `build/` linked
+to an empty folder (signoff-10, `runs/signoff-10.rst`): the flow to GDS
+with the ECO stage, the views, our own checks and the sign-off command
+under its release bars, ending `10 passed, 0 failed`. The ECO stage found
+no miss at sign-off's parasitics and passed the routed database on
+unchanged. The command's verdict:
 
 ```
+PASS  lock         2 of 2 items passed
 PASS  slack        36 of 36 items passed
 PASS  electrical   19 of 19 items passed
 PASS  drc          3 of 3 items passed
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
 PASS  lvs          13 of 13 items passed
 PASS  goals        3 of 3 items passed
 PASS  record       36 of 36 items passed
-SIGNOFF PASS dsync: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+SIGNOFF PASS dsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
 ```
 
-The lock reads N/A there because the clean checkout lies outside the
-project's working tree; it was compared, and passed, in signoff-08 on the
-same limits file. The final database of the release run is identical to
-run-14's, so the figures in the table above are the release's. CI on a
-fresh clone of f0d292f passed (ci-02).
+The final database of the release run is identical to run-14's, so the
+figures in the table above are the release's. An earlier clean run of
+commit f0d292f, before the ECO stage, gave the same database and SIGNOFF
+PASS (signoff-09), and CI passed on fresh clones of f0d292f (ci-02) and
+992e05b (ci-03).
 
 ## Using it
 
