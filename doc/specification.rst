@@ -721,6 +721,14 @@ one, and the flow scales resistance and capacitance both by 1.11 and 0.89,
 which errs a little to the safe side at each corner. The platform's own
 figures read long nets on Metal5 up to 80% light.
 
+After detailed routing and fill, an ECO stage extracts the layout as
+sign-off does and times it in both modes at both corners, one corner a
+session. Where setup or hold slack is negative, or a slew, capacitance or
+fanout limit is broken, it repairs on those parasitics, moves only the new
+and resized cells, and routes every signal net again from its guides;
+the result must then time clean in the same way. Where nothing misses,
+the routed layout passes on unchanged.
+
 Clock trees
 -----------
 
