@@ -244,8 +244,26 @@ ci-function:
 ci-early: $(FLOW_RESULTS)/3_3_place_gp.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_BUILD)/ci-early
 
+# Mutant 92 survives the bench. This proof shows that the loop filter's
+# ports cannot tell it from the design, and fails on a mutant that they can.
+FORMAL_BUILD := build/formal/mutant92
+.PHONY: prove-mutant92
+prove-mutant92:
+	@failed=0; \
+	for case in mutant negative; do \
+	  rm -rf $(FORMAL_BUILD)/$$case && mkdir -p $(FORMAL_BUILD)/$$case && \
+	  python3 scripts/mutant92_cut.py rtl/loop_filter.sv $(FORMAL_BUILD)/$$case $$case && \
+	  cp formal/mutant92.sby formal/mutant92_miter.sv $(FORMAL_BUILD)/$$case/ || exit 1; \
+	  (cd $(FORMAL_BUILD)/$$case && sby -f mutant92.sby > sby.log 2>&1); \
+	  verdict=$$(grep -o 'DONE ([A-Z]*, rc=[0-9]*)' $(FORMAL_BUILD)/$$case/sby.log | tail -n 1); \
+	  echo "prove-mutant92 $$case: $${verdict:-no verdict}"; \
+	  if [ $$case = mutant ]; then want='DONE (PASS, rc=0)'; else want='DONE (FAIL, rc=2)'; fi; \
+	  [ "$$verdict" = "$$want" ] || { echo "prove-mutant92 $$case: wanted $$want"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
 # Each step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := ci-function place ci-early check-floorplan
+CI_STEPS := ci-function prove-mutant92 place ci-early check-floorplan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -115,4 +115,7 @@ reason = "test_mode is 0 in every functional run; the scan flush simulation driv
 # after the acknowledge, so the mutant writes the same seed word to the same
 # loop_ram and nco_freq entry once more while no job, initialization write or
 # new command can come between, and its second acknowledge reaches the decoder
-# after the request has already fallen.
+# after the request has already fallen. make prove-mutant92 proves by
+# k-induction that the loop filter's ports cannot tell the two apart, with the
+# datapath cut to free inputs that both copies share and jobs at least nine
+# cycles apart, and sees the same proof fail on a mutant that they can.

@@ -70,9 +70,14 @@ Open and weak:
 - Mutant 92 (a duplicated seed write in the loop filter) survives. No
   sequence at the ports can tell it apart, for the reason given in
   `signoff/dsync.toml`; the command has no key for an equivalent mutant,
-  so it stays a listed survivor. A k-induction proof of that reason, with
-  the loop filter's datapath cut and the job spacing assumed, passed in a
-  scratch folder and is not part of the repository.
+  so it stays a listed survivor. `make prove-mutant92` (part of CI) proves
+  by k-induction that the loop filter's ports cannot tell it from the
+  design, and fails on a mutant that they can. The proof is of the loop
+  filter alone, with its datapath cut to free inputs that both copies
+  share, jobs assumed at least nine cycles apart, and the visit bus's
+  slip, overflow and frequency tied to 0. It speaks for the block's
+  ports only as far as those assumptions hold of the rest of the block,
+  which the proof does not show.
 - The ECO stage on the routed database (`make eco`, `runs/eco-01.rst`)
   times the layout on sign-off's parasitics in both modes at both corners
   and repairs what misses there. On the release layout it found no miss
@@ -125,7 +130,8 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: sign-off of the sources, bench, coverage and mutants, the flow through global placement, early sign-off and the floorplan check |
+| `make ci` | the test command of CI: sign-off of the sources, bench, coverage and mutants, the mutant-92 proof, the flow through global placement, early sign-off and the floorplan check |
+| `make prove-mutant92` | the proof that the surviving mutant cannot be told apart at the loop filter's ports |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make place` | synthesis, floorplan and global placement under `build/flow` |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
