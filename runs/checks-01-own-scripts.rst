@@ -30,6 +30,15 @@ command does not measure. Each was seen to fail once:
    * - ``scripts/check_floorplan.tcl``, ``scripts/check_constraints.tcl``
      - see ci-01
      -
+   * - ``mk/eco.mk`` (``eco-after``), with ``flow/eco.tcl``
+     - the unrepaired release layout taken as an ECO's result, with a hold
+       target of 0.10 ns (see eco-01)
+     - ``eco: 2 misses left after the ECO``, exit 2
+   * - ``make prove-mutant92``
+     - its own second case, a mutant without ``!job_busy`` in the seed
+       write, on every run
+     - ``prove-mutant92 negative: DONE (FAIL, rc=2)``, which the target
+       requires; a pass there, or no verdict in either case, fails it
 
 Each exits 1 on these inputs, and ``make`` stops the step. Starting
 utilization stays in the floorplan check. The constraints limit no clock
