@@ -27,3 +27,4 @@ signoff-09,f0d292f,final,0.384,0.000,0.059,0,0,414541,,"release 1.0: make signof
 eco-01,992e05b,ECO trial,0.344,0.000,0.109,0,0,416289,,"ECO on the routed release layout at sign-off's parasitics: no miss at the targets of 0, database passed on unchanged (final SHA-1 equal to run-14's); trial at a hold target of 0.10 ns: 106 delay cells, full reroute from guides clean, 11 sign-off checks pass with -D variant=hold100b_eco"
 signoff-10,992e05b,final,0.384,0.000,0.059,0,0,414541,,"release 1.0: make signoff SIGNOFF_FLAGS=--release from a clean clone with an empty build folder: ECO stage found no miss, 10 passed, 0 failed, SIGNOFF PASS dsync: 30 passed with the lock compared; final database identical to run-14's"
 ci-03,992e05b,global placement,,,,,,335965,14675,".ci/run on a fresh clone of the release commit with an empty HOME: 4 passed, 0 failed; starting utilization 51.3%"
+ci-04,efc9775,global placement,,,,,,335965,14675,".ci/run on a fresh clone with an empty HOME: 5 passed, 0 failed, the mutant-92 proof among them (PASS on the mutant, FAIL as required on the negative case)"

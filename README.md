@@ -119,7 +119,8 @@ The final database of the release run is identical to run-14's, so the
 figures in the table above are the release's. An earlier clean run of
 commit f0d292f, before the ECO stage, gave the same database and SIGNOFF
 PASS (signoff-09), and CI passed on fresh clones of f0d292f (ci-02) and
-992e05b (ci-03).
+992e05b (ci-03). The commits after the release change documents, CI and
+the mutant-92 proof; none changes the flow, its constraints or the RTL.
 
 ## Using it
 
