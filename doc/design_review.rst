@@ -154,3 +154,82 @@ was fixed as stated. The last column names the testbench run
        flush east (173.54 um). The floorplan check holds the starting cell
        area under the ceiling that keeps the die within the goal.
      - floorplan check (ceiling, seen to fail on a bad input); place-05
+
+Release 1.1: clear alarms
+-------------------------
+
+Before the patch for opcode 3 was written, its rules in the interface
+specification and a sketch of the decoder and fill monitor change were
+worked through case by case, by a reviewer who had no part in the change:
+a slip and a capture at the clear's edge, errors around a clear, a waiting
+status request, both resets, DS3 entries and type changes. The rules were
+fixed as below, and the sketch needed no change. The cases found sound are
+a refused clear, a clear and an error in either order, a capture at the
+clear's edge without a slip, the line-reset window, a clear after either
+reset, DS3 entries through slot ``k`` and ``k + 3j``, idle slots, a clear
+behind a seed, and the FIFO overflow alarm left alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The same-edge rows depend on the edge of the clear and the edge of a
+       visit's alarms, and neither was given against the ports, so a
+       testbench could not place a slip or a capture on the clear's edge or
+       see an RTL that is one edge late.
+     - medium
+     - The interface gives both: a visit's alarm edge is the edge before its
+       data beat is registered, and a clear takes effect at the fifth (or
+       sixth) ``clk_core`` edge after the push of its check byte.
+     - ``clear_alarms`` (sweep of the check byte across a slipping visit and a capture)
+   * - C2
+     - A waiting request is captured at the clear's edge by a visit that
+       slips. The slip row said the alarm stays set, the capture row that it
+       is reported and cleared.
+     - medium
+     - The slip row applies to a visit that is not captured.
+     - ``clear_alarms``
+   * - C3
+     - The waiting-request row said the report shows only alarms set after
+       the clear, which is wrong for a capture at the clear's edge and for
+       the FIFO overflow alarm, which the clear leaves alone.
+     - medium
+     - The row covers captures after the clear's edge and the slip,
+       overflow and configuration error alarms, and the FIFO overflow alarm
+       is reported as it stands.
+     - ``clear_alarms``
+   * - C4
+     - "Per tributary" gave no single outcome when a slot changes type: a T1
+       slot that slipped, joined a DS3 and was set idle again shows its old
+       alarm, and a clear to that slot acts on entry ``k`` or on the slot's
+       own entry depending on its order against the idle write.
+     - medium
+     - Alarms are kept per entry, a set type leaves them alone, and the
+       clear's entry follows the type when its check byte is taken.
+     - ``clear_alarms``
+   * - C5
+     - "The alarm is set" for a slip at the clear's edge left open whether an
+       overflow alarm set earlier survives an underflow slip.
+     - low
+     - Each alarm ends as that visit alone would set it from 0.
+     - ``clear_alarms``
+   * - C6
+     - Errors were said to act in the order of their check bytes, but a
+       framing error has none.
+     - low
+     - Each error acts at the byte that reveals it, and bytes act in
+       arrival order.
+     - ``clear_alarms``
+   * - C7
+     - The specification, the decoder's header and the 1.0 test still took
+       opcode 3 as refused.
+     - low
+     - The specification gives the clear, and the 1.0 test of opcode 3 is
+       changed in the test patch to expect it.
+     - ``config``, ``clear_alarms``

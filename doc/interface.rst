@@ -231,7 +231,7 @@ bytes of a packet.
      - field
    * - 0
      - 7:6
-     - opcode: 0 set type, 1 set gains, 2 status request, 3 reserved
+     - opcode: 0 set type, 1 set gains, 2 status request, 3 clear alarms
    * - 0
      - 5:4
      - type (set type)
@@ -282,8 +282,22 @@ configuration error alarm, so requests should be at least 1.2 us apart. The
 decoder never holds the FIFO for a report. A set type holds it for at most 12
 ``clk_core`` cycles while the loop filter seeds the slot.
 
-A slot's configuration takes effect at one ``clk_core`` edge, the edge after
-the one at which the decoder takes the check byte. A calendar visit, a byte
+Clear alarms (opcode 3) clears the slip and overflow alarms of the slot's
+entry and the configuration error alarm, so that software can acknowledge
+them without a status report. The entry of a T1, E1 or idle slot ``s`` is
+``s``, and the entry of a slot of DS3 ``k`` is ``k``, which all 28 slots of
+the DS3 share. The entry follows the slot's type when the check byte is
+taken, so a clear that comes after a packet that changes the type acts on
+the new type's entry. The clear is allowed for every slot below ``SLOTS``,
+idle slots included, and leaves the FIFO overflow alarm as it is. Bits 5:0
+of byte 0 and all of byte 2 carry no field, but they still enter the check
+byte. A clear that fails any check is refused and sets the configuration
+error alarm like any other packet. Release 1.0 treated opcode 3 as reserved
+and refused it with the configuration error alarm.
+
+A slot's configuration, and a clear of its alarms, takes effect at one
+``clk_core`` edge, the edge after the one at which the decoder takes the
+check byte. A calendar visit, a byte
 write or a loop-filter job that looks the slot up in the same cycle sees the
 old configuration, and every later one sees the new one. A DS3 write changes
 all 28 slots of the DS3 at that edge.
@@ -357,10 +371,25 @@ data beats are never delayed by it.
 The fill is in bits, as defined in the specification, section Output
 calendar. For a DS3 slot the report gives the values of its DS3. The slip and
 overflow alarms are sticky per tributary and are cleared when a report
-captures them. The configuration error alarm is sticky and is cleared when a
-report captures it. The FIFO overflow alarm is sticky until either reset. A
-slot that is idle or not yet running reports fill and frequency as read from
-its memories.
+captures them or by a clear alarms packet for the tributary. The
+configuration error alarm is sticky and is cleared when a report captures it
+or by any clear alarms packet. The FIFO overflow alarm is sticky until either
+reset. A slot that is idle or not yet running reports fill and frequency as
+read from its memories.
+
+The alarms are kept per entry, as under Configuration packets, and a set
+type neither clears nor moves them. For example, when T1 slot 4 slips, is
+taken into DS3 1 and later set idle again, a report of slot 4 shows the T1's
+slip alarm until a report of slot 4 or a clear for slot 4 after the idle
+write clears it, while a clear for slot 4 during the DS3 clears entry 1.
+
+A visit sets its entry's alarms, or is captured for a report, at the edge
+before its data beat is registered for ``liu_*``. A visit that sends no
+beat has that edge all the same, four edges after the visit's V0 edge
+(specification, section Output calendar). With an empty FIFO and no seed in
+progress, a clear takes effect at the fifth ``clk_core`` edge after the
+``clk_line`` edge that pushes its check byte into the FIFO, or at the sixth
+when that push falls in the setup window of the pointer synchronizer.
 
 Resets
 ------
@@ -465,6 +494,24 @@ Requests that meet
    * - FIFO
      - full when a beat arrives
      - the beat is dropped and the FIFO overflow alarm is set
+   * - slip or overflow alarm of an entry
+     - clear alarms takes effect, and a visit of the entry that is not captured flags a slip, same edge
+     - each alarm ends as that visit alone would set it from 0: the slip alarm is set, and the overflow alarm is set only for an overflow slip
+   * - slip or overflow alarm of an entry
+     - clear alarms takes effect, and a status report captures the entry, same edge
+     - the report shows the alarms as they stood before that edge, with the visit's own slip, and all are clear after it
+   * - configuration error alarm
+     - clear alarms, and a configuration error
+     - never at one edge, because the decoder takes one byte per cycle. Each error acts at the byte that reveals it (a check byte, or a byte with an unexpected index) and bytes act in arrival order, so an error revealed after the clear's check byte sets the alarm again
+   * - configuration error alarm
+     - clear alarms takes effect, and a status report captures, same edge
+     - the report shows the alarm as it stood before that edge, and it is clear after it
+   * - status request waiting for a slot
+     - clear alarms for the same slot
+     - the request keeps waiting. A capture after the clear's edge reports the slip, overflow and configuration error alarms set since then, and the FIFO overflow alarm as it stands. A capture at that edge is as in the row above
+   * - clear alarms
+     - core reset, line reset
+     - a core reset clears every alarm. A clear whose check byte the decoder had not yet taken when either reset reached the core is discarded without an alarm, like any cut packet, and one taken before that is applied
 
 Timing at the ports
 -------------------

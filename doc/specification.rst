@@ -151,9 +151,12 @@ The core side pops the next word into an output register whenever that
 register is empty or is emptied in the same cycle. A configuration word goes
 to the decoder and any other word to the writer. The decoder frames packets
 by their index and judges a packet when its check byte is taken. At the next
-edge a packet that passes either writes the configuration table or pulses
-``status_request`` to the fill monitor, and a packet that fails pulses
-``config_error``. The judgement at the check byte only compares it and its
+edge a packet that passes writes the configuration table, pulses
+``status_request`` to the fill monitor or pulses ``clear_alarms`` to it, and
+a packet that fails pulses ``config_error``. The clear's entry is
+``command_slot``, which the decoder sets to ``k`` for a slot of DS3 ``k`` as
+it does for set gains. Release 1.0 refused opcode 3 as reserved, so there a
+packet that passed could only write the table or request a status. The judgement at the check byte only compares it and its
 tag with registered results: at byte 1 the decoder registers the slot's DS3
 group, its range checks and the slot's type among each 16 slots, and at
 byte 2 the slot's type, the command with its target and whether the
@@ -325,6 +328,13 @@ The fill monitor keeps a slip and an overflow alarm for each entry. Either
 kind of slip in a visit record sets the entry's slip alarm, and an overflow
 slip also sets its overflow alarm. The configuration error alarm is set by
 the decoder's error pulse.
+
+A ``clear_alarms`` pulse clears the slip and overflow alarms of entry
+``clear_entry`` and the configuration error alarm at the next edge. When a
+visit record of the same entry comes at that edge, the alarms end as the
+record alone would set them, so a slip at the clear's edge is kept. The
+decoder takes one byte per cycle, so ``clear_alarms`` and ``config_error``
+are never high together. In release 1.0 only a capture cleared the alarms.
 
 A status request from the decoder waits for a visit record of its slot, and
 while it waits a further request is refused. At that visit the monitor
