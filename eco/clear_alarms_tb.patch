@@ -59,6 +59,15 @@ diff -ruN a/model/dsync_model.sv b/model/dsync_model.sv
 diff -ruN a/tb/dsync_tb.sv b/tb/dsync_tb.sv
 --- a/tb/dsync_tb.sv
 +++ b/tb/dsync_tb.sv
+@@ -58,7 +58,7 @@
+   real line_drive_ns = 10.0;
+   string test_name = "workload";
+   int seed = 1;
+-  real watchdog_us = 4000.0;
++  real watchdog_us = 5000.0;
+ 
+   // Bench state
+   longint core_cycle = 0;
 @@ -288,6 +288,10 @@
          if (rx_by_tag.exists(entry))
            rx_by_tag[entry].open_status_window(core_cycle);
@@ -96,7 +105,7 @@ diff -ruN a/tb/tests.svh b/tb/tests.svh
  
    // Justification flags on configuration bytes are ignored, and dmp_cfg without dmp_valid is no beat
    packet = set_type_packet(30, TYPE_T1, 8, 14, 8);
-@@ -1370,6 +1379,635 @@
+@@ -1370,6 +1379,729 @@
      fail($sformatf("%0d slips in the mixed load", slip_total));
  endtask
  
@@ -487,6 +496,97 @@ diff -ruN a/tb/tests.svh b/tb/tests.svh
 +  set_idle(2);
 +endtask
 +
++// Run each tributary of a group until its next slip, starved or at three times its rate, and put it
++// back on its line rate as soon as the slip shows in its beats
++task automatic slip_group(trib group[$], bit starve, string what);
++  int mark[$];
++  int waiting;
++  real waited;
++
++  foreach (group[i]) begin
++    mark.push_back(group[i].slips);
++    if (starve)
++      group[i].mode = SEND_OFF;
++    else
++      group[i].set_speed(3.0, $realtime);
++  end
++
++  waiting = group.size();
++  waited = 0.0;
++  while (waiting > 0 && waited < 300.0) begin
++    wait_us(1.0);
++    waited += 1.0;
++    waiting = 0;
++    foreach (group[i]) begin
++      if (group[i].slips == mark[i]) begin
++        waiting++;
++      end else if (group[i].mode == SEND_OFF) begin
++        group[i].mode = SEND_RATE;
++        group[i].rebase($realtime);
++      end else if (group[i].speed > 1.0) begin
++        group[i].set_speed(1.0, $realtime);
++      end
++    end
++  end
++  if (waiting > 0)
++    fail($sformatf("%s: %0d of %0d T1 did not slip within 300 us", what, waiting, group.size()));
++endtask
++
++// Slip and overflow alarms of every entry, in batches of T1 slots. A slot is first read only after
++// visits without a slip and clears of other entries, which must all leave its alarms set.
++task automatic alarm_sweep(int batch);
++  for (int first = 0; first < SLOTS; first += batch) begin
++    trib group[$];
++    int last;
++    string slots;
++
++    last = first + batch - 1;
++    slots = $sformatf("T1 on slots %0d to %0d", first, last);
++    junk_tags.delete();
++    for (int s = 0; s < SLOTS; s++)
++      if (s < first || s > last)
++        junk_tags.push_back(s);
++
++    for (int s = first; s <= last; s++)
++      group.push_back(start_trib(s, TYPE_T1, 0.0, 15, 15, 0));
++    flush_cfg();
++    foreach (group[i]) begin
++      group[i].slips_allowed = 1'b1;
++      group[i].envelope_valid = 1'b0;
++      group[i].set_speed(2.0, $realtime);
++    end
++    wait_locked(group, 250.0, slots);
++
++    // Overflow slip
++    slip_group(group, 1'b0, {slots, ", first overflow"});
++    queue_packet(clear_packet((first + SLOTS / 2) % SLOTS));
++    foreach (group[i]) begin
++      if (i > 0)
++        queue_packet(clear_packet(group[i - 1].tag));
++      expect_alarms(group[i].tag, 1'b1, 1'b1, 1'b0, "overflow slip, clears of other entries");
++      expect_alarms(group[i].tag, 1'b0, 1'b0, 1'b0, "second report");
++    end
++
++    // Underflow slip
++    slip_group(group, 1'b1, {slots, ", underflow"});
++    foreach (group[i])
++      expect_alarms(group[i].tag, 1'b1, 1'b0, 1'b0, "underflow slip");
++
++    // Overflow slip, then a clear of the entry
++    slip_group(group, 1'b0, {slots, ", second overflow"});
++    foreach (group[i]) begin
++      queue_packet(clear_packet(group[i].tag));
++      expect_alarms(group[i].tag, 1'b0, 1'b0, 1'b0, "overflow slip, then a clear of the entry");
++    end
++
++    foreach (group[i]) begin
++      stop_sender(group[i]);
++      set_idle(group[i].tag);
++    end
++    flush_cfg();
++  end
++endtask
++
 +// Line reset that falls 5 ns after a given clk_line edge, with beats placed ahead of it
 +task automatic line_reset_after(beat_t beats[$], longint fall_edge);
 +  longint rise_edge;
@@ -726,13 +826,16 @@ diff -ruN a/tb/tests.svh b/tb/tests.svh
 +  flush_cfg();
 +  expect_alarms(held_slot[20], 1'b0, 1'b0, 1'b0, "slot after a core reset and a clear in the first cycle");
 +  expect_alarms(held_slot[1], 1'b0, 1'b0, 1'b0, "slot with alarms before the core reset");
++
++  // Every entry slips, is read and is cleared
++  alarm_sweep(32);
 +  report_checks = 1'b1;
 +endtask
 +
  task automatic run_test(string name);
    note($sformatf("run %s, seed %0d", name, seed));
    case (name)
-@@ -1383,6 +2021,7 @@
+@@ -1383,6 +2115,7 @@
      "reset_min": test_reset_min();
      "slip": test_slip();
      "mixed": test_mixed();
