@@ -22,6 +22,10 @@ FLOW_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/dsync/$(FLOW_VARIANT)
 FLOW_STAMPS := $(FLOW_BUILD)/stamps/$(FLOW_VARIANT)
 VIEWS := $(CURDIR)/build/views
 VIEW_CORNERS := slow fast typ
+RUN_TABLES := $(CURDIR)/runs
+
+# The flow variant of the last release's ECO (mk/release.mk)
+RELEASE_VARIANT := clear_alarms
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -92,8 +96,10 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts
 # Global route repairs timing and antennas. Detailed routing then starts
 # only from a global route without overflow and with setup nearly met,
 # which the gate in flow/route_gate.tcl judges from the global-route log.
+ifneq ($(FLOW_VARIANT),$(RELEASE_VARIANT))
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
 	$(ORFS) do-5_1_grt
+endif
 
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell
@@ -101,6 +107,7 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # The ECO of mk/eco.mk times the routed database on sign-off's parasitics
 # and repairs what misses there; its result is the routed database.
 include mk/eco.mk
+include mk/release.mk
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb
 	cp $< $@
@@ -176,11 +183,12 @@ skew-schedule: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/dsync_slow.lib $(VIEWS)/dsyn
 	    RUN_SCRIPT=$(CURDIR)/scripts/skew_schedule.tcl RUN_LOG_NAME_STEM=skew_schedule_$${mode}_$$corner \
 	    || failed=1; \
 	done; done; \
-	tclsh scripts/skew_table.tcl $(FLOW_REPORTS) runs/skew_schedule.rst || failed=1; \
+	tclsh scripts/skew_table.tcl $(FLOW_REPORTS) $(RUN_TABLES)/skew_schedule.rst || failed=1; \
 	test $$failed -eq 0
 
 hold-buffers: $(FLOW_RESULTS)/6_final.odb
-	CHECK_DB=$< HOLD_TABLE=$(CURDIR)/runs/hold_buffers.rst $(ORFS) run \
+	mkdir -p $(RUN_TABLES)
+	CHECK_DB=$< HOLD_TABLE=$(RUN_TABLES)/hold_buffers.rst $(ORFS) run \
 		RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers
 
 # Global-route congestion of the tree's database as a picture. The heat
@@ -192,7 +200,8 @@ congestion-image: $(FLOW_RESULTS)/4_cts.odb
 
 # Timed endpoints of both modes by the exception that applies to them
 exceptions: $(FLOW_RESULTS)/6_final.odb
-	CHECK_DB=$< EXCEPTIONS_RECORD=$(CURDIR)/runs/exceptions.rst $(ORFS) run \
+	mkdir -p $(RUN_TABLES)
+	CHECK_DB=$< EXCEPTIONS_RECORD=$(RUN_TABLES)/exceptions.rst $(ORFS) run \
 		RUN_SCRIPT=$(CURDIR)/scripts/exceptions.tcl RUN_LOG_NAME_STEM=exceptions
 
 layout-image: $(FLOW_RESULTS)/6_final.odb
@@ -203,28 +212,41 @@ layout-image: $(FLOW_RESULTS)/6_final.odb
 # Hand-off views under build/views
 # ---------------------------------------------------------------------------
 
-# One session a corner, with only that corner's Liberty loaded: it
-# extracts the corner's parasitics into dsync_CORNER.spef and then writes
-# the timing model, so the Liberty file comes last.
-$(VIEWS)/dsync_%.lib: $(FLOW_RESULTS)/6_final.odb
+# The views are built from VIEW_DB, with the GDS and netlist that lie
+# beside it under the same name: by default the database of the last
+# release, the ECO of mk/release.mk.
+VIEW_DB ?= $(RELEASE_RESULTS)/6_final.odb
+VIEW_GDS = $(basename $(VIEW_DB)).gds
+VIEW_NETLIST = $(basename $(VIEW_DB)).v
+VIEW_RUN = VIEWS_DIR=$(VIEWS) VIEW_DB=$(abspath $(VIEW_DB))
+
+# One session a corner and mode, with only that corner's Liberty loaded.
+# The func session extracts the corner's parasitics into
+# dsync_CORNER.spef and then writes the timing model, so the Liberty file
+# comes last. The shift session reads that SPEF.
+$(VIEWS)/dsync_%.lib: $(VIEW_DB)
 	mkdir -p $(VIEWS)
-	VIEWS_DIR=$(VIEWS) VIEW_PART=timing VIEW_CORNER=$* $(ORFS) run \
+	$(VIEW_RUN) VIEW_PART=timing VIEW_MODE=func VIEW_CORNER=$* $(ORFS) run \
 		RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$*
 
+$(VIEWS)/dsync_shift_%.lib: $(VIEWS)/dsync_%.lib
+	$(VIEW_RUN) VIEW_PART=timing VIEW_MODE=shift VIEW_CORNER=$* $(ORFS) run \
+		RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_shift_$*
+
 # The constraints read the slow and fast parasitics, and the last step
-# holds the fast view against the slow one.
+# holds each mode's fast view against its slow one.
 .PHONY: views
-views: $(FLOW_RESULTS)/6_final.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dsync_$(corner).lib)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/dsync.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/dsync.v
+views: $(VIEW_GDS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dsync_$(corner).lib $(VIEWS)/dsync_shift_$(corner).lib)
+	cp $(VIEW_GDS) $(VIEWS)/dsync.gds
+	cp $(VIEW_NETLIST) $(VIEWS)/dsync.v
 	rm -f $(VIEWS)/dsync.spef
-	VIEWS_DIR=$(VIEWS) VIEW_PART=abstract $(ORFS) run \
+	$(VIEW_RUN) VIEW_PART=abstract $(ORFS) run \
 		RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_abstract
 	for mode in func shift; do \
-	  VIEWS_DIR=$(VIEWS) VIEW_PART=sdc VIEW_MODE=$$mode $(ORFS) run \
+	  $(VIEW_RUN) VIEW_PART=sdc VIEW_MODE=$$mode $(ORFS) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode || exit 1; \
 	done
-	VIEWS_DIR=$(VIEWS) VIEW_PART=compare $(ORFS) run \
+	$(VIEW_RUN) VIEW_PART=compare $(ORFS) run \
 		RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_compare
 
 # ---------------------------------------------------------------------------
@@ -263,7 +285,7 @@ prove-mutant92:
 	test $$failed -eq 0
 
 # Each step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := ci-function prove-mutant92 place ci-early check-floorplan
+CI_STEPS := ci-function release-bench prove-mutant92 place ci-early check-floorplan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -284,18 +306,33 @@ SIGNOFF_OWN := check-floorplan check-clocks-cts check-clocks-final skew-schedule
 	exceptions verify-final
 SIGNOFF_STEPS := gds views $(SIGNOFF_OWN) signoff-run
 
+# The ECO has no placement or tree stage of its own, so its floorplan and
+# tree are the release's, which the frozen check holds.
+RELEASE_OWN := check-clocks-final skew-schedule hold-buffers exceptions verify-final
+RELEASE_STEPS := gds views $(RELEASE_OWN) signoff-run
+
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-run
 signoff-run: $(FLOW_RESULTS)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/dsync
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/$(basename $(notdir $(SIGNOFF_CONFIG)))
+
+# Release 1.0 first, with its views and tables under build/, then the ECO
+# of release 1.1 on its database, whose views go to build/views and whose
+# tables go to runs/.
+BASE_MAKE = $(MAKE) --no-print-directory VIEW_DB=$(FLOW_RESULTS)/6_final.odb \
+	VIEWS=$(CURDIR)/build/views/base RUN_TABLES=$(CURDIR)/build/tables/base
 
 signoff:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
-	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
+	  if $(BASE_MAKE) $$step; then passed=$$((passed + 1)); echo "signoff 1.0: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "signoff 1.0: $$step FAILED"; fi; \
+	done; \
+	for step in $(RELEASE_STEPS); do \
+	  if $(RELEASE_MAKE) $$step; then passed=$$((passed + 1)); echo "signoff 1.1: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "signoff 1.1: $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

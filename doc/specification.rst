@@ -739,6 +739,32 @@ and resized cells, and routes every signal net again from its guides;
 the result must then time clean in the same way. Where nothing misses,
 the routed layout passes on unchanged.
 
+A functional change after a release is made on the release's routed
+database, and its RTL and test changes are patches in ``eco/`` that the
+Makefile applies to a copy of the sources. The patched RTL is synthesized
+with the release's settings. ``scripts/eco_cones.py`` then compares the two
+netlists register by register: every input of a register, clock gate, SRAM
+and output port is simulated on the same random values at the cone leaves
+in both, 48 batches of 8,192 values with each leaf biased towards 0 or 1 in
+some batches, so that wide decodes are reached too. A register that only
+one netlist names is paired with one of the other's when their next states
+agree, because synthesis keeps one of two equal registers under either name.
+The cones of the inputs that differ are copied into the routed database
+under new names (buffers of synthesis left out), and the changed inputs
+move onto them. A new register is clocked, reset and scan-chained from its
+nearest register of the same clock and reset whose clock leaf has room
+under the fanout limit of 8, so the tree gains one sink and no cell. Each new cell starts at the centre of the cells that it
+connects, the global placer spreads the new cells with every other cell
+locked, and the legaliser places them. Slew, fanout and setup are repaired
+on placement estimates, and logic that drives nothing any more is removed.
+The nets whose pins changed lose their wires and are routed globally again,
+incrementally, with the flow's layers and capacities, while every other net
+keeps its wires and guides. The stock detailed-route and fill stages, which
+route only what is open or in conflict, and the timing ECO above then
+follow. The sign-off equivalence check proves
+the final netlist against the patched RTL's netlist, so the simulation only
+has to find the changed inputs, and a missed one fails sign-off.
+
 Clock trees
 -----------
 
