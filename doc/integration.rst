@@ -84,12 +84,13 @@ The chip joins the straps from its own TopMetal2 straps, which cross the
 block east to west, with TopVia2 onto the pin of the same net at every
 crossing (a macro grid with ``add_pdn_connect`` alone). TopMetal2 over the
 block belongs to the chip and may carry its supply straps and its signals.
-The block has no shape on TopMetal2 or TopVia2. Its LEF obstructs Metal1 to
-TopMetal1 over the full height from the west edge to x 2,401.44, the east
-edge of the core, which covers every shape of the block. The chip must not
-route on those layers there or drop a via onto TopMetal1 anywhere but on a
-supply pin. The strip of 17.76 um along the east edge holds no shape and is
-not obstructed.
+The block has no shape on TopMetal2 or TopVia2. Its LEF obstructs each of
+Metal1 to TopMetal1 over the whole die, 2,419.20 by 604.80 um, with one
+rectangle a layer. The chip must not route on those layers over the block or
+drop a via onto TopMetal1 anywhere but on a supply pin. The obstruction
+covers the pins too, as it did in release 1.0, which LEF allows. Every
+signal pin touches its die edge and is reached from outside the outline, and
+every supply pin is reached from TopMetal2 above.
 
 The specification gives the block 3% of 1.2 V (36 mV) of static IR drop on
 each rail, counted from its TopMetal1 pins with the straps fed along their
@@ -352,7 +353,10 @@ Hand-off views
 --------------
 
 ``make views`` writes the views below under ``build/views`` from the final
-database. They are not kept in the repository.
+database. They are not kept in the repository. Another database, such as
+that of an ECO, is named with ``VIEW_DB=PATH`` on make's command line, and
+the GDS and netlist are then taken from beside it under the same name (for
+``6_final.odb``, ``6_final.gds`` and ``6_final.v``).
 
 .. list-table::
    :header-rows: 1
@@ -367,6 +371,9 @@ database. They are not kept in the repository.
      - ``dsync.v``
    * - timing, mode func, by corner
      - ``dsync_slow.lib``, ``dsync_fast.lib``, ``dsync_typ.lib``
+   * - timing, mode shift, by corner
+     - ``dsync_shift_slow.lib``, ``dsync_shift_fast.lib``,
+       ``dsync_shift_typ.lib``
    * - parasitics, by corner
      - ``dsync_slow.spef``, ``dsync_fast.spef``, ``dsync_typ.spef``
    * - constraints, by mode
@@ -375,17 +382,100 @@ database. They are not kept in the repository.
 Each timing view is written in a session with only its own corner loaded,
 because with several corners the model takes the slow corner's
 clock-to-output for the fast view too, which would hide hold misses at the
-chip. On run-14, ``liu_valid`` reads 3.899 ns after ``clk_core`` in the slow
-view and 1.557 ns in the fast one (at the smallest load). The views leave
-the SDC's driving cell out, since the chip's own drivers replace it. The
-target fails where a fast figure is not below the slow one, where the LEF
-has a shape on TopMetal2, a supply pin off TopMetal1 or a signal pin off its
-edge, and where a net lacks parasitics.
+chip. Both modes of a corner are timed on that corner's own SPEF view. On
+run-14, ``liu_valid`` reads 3.899 ns after ``clk_core`` in the slow func view
+and 1.557 ns in the fast one (at the smallest load). The views leave the
+SDC's driving cell out, since the chip's own drivers replace it. They carry
+neither the SDC's 5% derate nor its clock uncertainty, so the chip applies
+its own to the block as to any cell. Note that the clock-to-output tables
+count the SDC's 20 fF output load on top of the load that they are indexed
+by, about 26 ps at the slow corner on ``scan_out[6]``.
+
+The target fails where a fast figure is not below the slow one in either
+mode, where a shift view lacks setup and hold at a ``scan_in`` pin or
+clock-to-output at a ``scan_out`` pin, where the LEF leaves a layer of the
+block open anywhere on the die, has a shape on TopMetal2, a supply pin off
+TopMetal1 or a signal pin off its edge, and where a net lacks parasitics.
+The layers of the block are every routing layer up to the highest one that
+holds a pin, which is Metal1 to TopMetal1.
 
 The parasitics of each corner come from the flow's extraction rules, scaled
 by the spread of the kit's own minimum and maximum rule sets: resistance
 +17% and capacitance +11% at the slow corner, -17% and -11% at the fast
 corner, and the rules as they are at the typical corner.
+
+Shift timing
+~~~~~~~~~~~~
+
+The shift views time the block as ``dsync_shift.sdc`` does: ``clk_scan``
+drives both trees, and ``test_mode``, ``scan_en`` and both resets are held
+at 1. ``clk_core`` and ``clk_line`` have no arcs there. Both modes name the
+cell ``dsync``, so a chip analysis loads the views of one mode. Each chain
+is timed at both ends against ``clk_scan`` at the pin, and the demapper and
+line-interface buses are timed against it too. The figures below are from
+run-14 (rise, smallest load for clock-to-output).
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - slow
+     - fast
+   * - ``clk_scan`` insertion, earliest to latest
+     - 1.836 to 2.212 ns
+     - 0.784 to 0.921 ns
+   * - ``scan_in[6]`` setup
+     - -1.654 ns
+     - -0.695 ns
+   * - ``scan_in[6]`` hold
+     - 1.742 ns
+     - 0.726 ns
+   * - ``scan_in[0]`` hold
+     - 1.087 ns
+     - 0.500 ns
+   * - ``scan_out[6]`` clock-to-output
+     - 3.406 ns
+     - 1.404 ns
+   * - ``scan_out[0]`` clock-to-output
+     - 4.611 ns
+     - 1.806 ns
+
+The hold figures at ``scan_in`` are large because ``clk_scan`` reaches the
+first register of a chain through the whole tree, while the data passes one
+buffer. ``scan_out[0]`` is late because in shift ``clk_scan`` reaches the
+``clk_line`` tree through its mux after the longer route from the west edge.
+
+We checked the shift views against flat timing of the netlist on the SPEF
+views, with the SDC's derate and uncertainty set aside as in the views. The
+hold at ``scan_in[6]`` (falling data) matched to the picosecond at both
+corners (1.780 and 0.742 ns). The clock-to-output of ``scan_out[6]`` at the
+view's smallest load was within 3 ps of the flat figure at the SDC's 20 fF
+(3.406 against 3.409 ns at the slow corner, 1.404 against 1.405 ns at the
+fast corner).
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.0
+     - release 1.1
+   * - ``dsync.lef``
+     - obstructions from x 0 to 2,401.44 um, the 17.76 um strip at the
+       east edge open
+     - obstructions over the whole die on Metal1 to TopMetal1, pins as
+       before
+   * - Liberty, mode shift
+     - none (netlist, SPEF and ``dsync_shift.sdc`` only)
+     - ``dsync_shift_CORNER.lib`` at every corner
+   * - source database
+     - the final database only
+     - the final database, or another named with ``VIEW_DB``
+
+The func Liberty views, and the SPEF, SDC, GDS and netlist views, are
+unchanged for the same database.
 
 Estimates
 ---------
@@ -396,6 +486,5 @@ These figures rest on a typical-only or abstract model, or on an estimate:
 - The SRAMs are seen through the kit's LEF and Liberty abstracts. Their fast
   view is at -55 C, against -40 C for the cells.
 - Corner parasitics scale nominal extraction, as described above.
-- The Liberty views model mode func only and leave out every path inside the
-  block. Shift, and any flat check, needs the netlist, the SPEF and
-  ``dsync_shift.sdc``.
+- The Liberty views leave out every path inside the block. Any flat check
+  needs the netlist, the SPEF and the SDC view of its mode.
