@@ -413,7 +413,7 @@ at 1. ``clk_core`` and ``clk_line`` have no arcs there. Both modes name the
 cell ``dsync``, so a chip analysis loads the views of one mode. Each chain
 is timed at both ends against ``clk_scan`` at the pin, and the demapper and
 line-interface buses are timed against it too. The figures below are from
-run-14 (rise, smallest load for clock-to-output).
+the views of release 1.1 (eco-02; rise, smallest load for clock-to-output).
 
 .. list-table::
    :header-rows: 1
@@ -422,31 +422,32 @@ run-14 (rise, smallest load for clock-to-output).
      - slow
      - fast
    * - ``clk_scan`` insertion, earliest to latest
-     - 1.836 to 2.212 ns
-     - 0.784 to 0.921 ns
+     - 1.828 to 2.228 ns
+     - 0.778 to 0.927 ns
    * - ``scan_in[6]`` setup
-     - -1.654 ns
-     - -0.695 ns
+     - -1.663 ns
+     - -0.698 ns
    * - ``scan_in[6]`` hold
-     - 1.742 ns
-     - 0.726 ns
+     - 1.751 ns
+     - 0.730 ns
    * - ``scan_in[0]`` hold
-     - 1.087 ns
-     - 0.500 ns
+     - 1.078 ns
+     - 0.495 ns
    * - ``scan_out[6]`` clock-to-output
-     - 3.406 ns
-     - 1.404 ns
+     - 3.408 ns
+     - 1.406 ns
    * - ``scan_out[0]`` clock-to-output
-     - 4.611 ns
-     - 1.806 ns
+     - 4.597 ns
+     - 1.800 ns
 
 The hold figures at ``scan_in`` are large because ``clk_scan`` reaches the
 first register of a chain through the whole tree, while the data passes one
 buffer. ``scan_out[0]`` is late because in shift ``clk_scan`` reaches the
 ``clk_line`` tree through its mux after the longer route from the west edge.
 
-We checked the shift views against flat timing of the netlist on the SPEF
-views, with the SDC's derate and uncertainty set aside as in the views. The
+On the 1.0 database we checked the shift views against flat timing of the
+netlist on the SPEF views, with the SDC's derate and uncertainty set aside
+as in the views. The
 hold at ``scan_in[6]`` (falling data) matched to the picosecond at both
 corners (1.780 and 0.742 ns). The clock-to-output of ``scan_out[6]`` at the
 view's smallest load was within 3 ps of the flat figure at the SDC's 20 fF
@@ -455,6 +456,47 @@ fast corner).
 
 Changes from release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is an ECO on the routed 1.0 database (``runs/eco-02-clear-alarms.rst``).
+Its ports, pin shapes, pin order, outline and clock tree are those of 1.0,
+which sign-off's frozen check holds, so the LEF's pins and the chip's
+routing to them do not change. The only functional change at the ports is
+opcode 3 (interface specification, section Configuration packets). Timing
+at the ports moves by a few picoseconds, because the clock trunk was routed
+again from its guides and one register joined a clock leaf. The figures
+below are read from the func Liberty views of each release (rise, smallest
+load for clock-to-output).
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - slow, 1.0
+     - slow, 1.1
+     - fast, 1.0
+     - fast, 1.1
+   * - ``clk_core`` insertion, earliest to latest
+     - 1.878 to 2.211 ns
+     - 1.887 to 2.227 ns
+     - 0.791 to 0.920 ns
+     - 0.796 to 0.926 ns
+   * - ``clk_line`` insertion, earliest to latest
+     - 1.151 to 1.288 ns
+     - 1.152 to 1.291 ns
+     - 0.482 to 0.538 ns
+     - 0.482 to 0.538 ns
+   * - ``liu_valid`` clock-to-output
+     - 3.899 ns
+     - 3.901 ns
+     - 1.557 ns
+     - 1.559 ns
+   * - ``dmp_data[0]`` setup, hold
+     - -0.347, 0.427 ns
+     - -0.345, 0.425 ns
+     - -0.186, 0.217 ns
+     - -0.184, 0.215 ns
+
+The views themselves changed as follows.
 
 .. list-table::
    :header-rows: 1

@@ -369,19 +369,23 @@ foreach net [changed_nets] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
-# The nets under a non-default rule, the clock trunk, are routed again from
-# their guides too. Where their wires were kept, the detailed router read
-# them back so that extraction left six trunk nets without parasitics.
+# The trunk nets under the rule of flow/clock_roots.tcl are routed again
+# from their guides too. Where their wires were kept, the detailed router
+# read them back so that extraction left six of them without parasitics.
+# Routing every net of the tree again instead moved the core registers'
+# mean arrival 10 ps later than that of the SRAM clock pins, which took
+# wptr_ram past the skew schedule's 100 ps.
 set trunk 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} continue
+    set rule [$net getNonDefaultRule]
+    if {[$net isSpecial] || $rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr trunk
     }
 }
-puts "ECO: $trunk nets under a non-default rule routed again"
+puts "ECO: $trunk clock trunk nets routed again"
 log_cmd global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
 
 # Logic that now drives nothing, and the diodes on its nets. They go after

@@ -28,3 +28,8 @@ eco-01,992e05b,ECO trial,0.344,0.000,0.109,0,0,416289,,"ECO on the routed releas
 signoff-10,992e05b,final,0.384,0.000,0.059,0,0,414541,,"release 1.0: make signoff SIGNOFF_FLAGS=--release from a clean clone with an empty build folder: ECO stage found no miss, 10 passed, 0 failed, SIGNOFF PASS dsync: 30 passed with the lock compared; final database identical to run-14's"
 ci-03,992e05b,global placement,,,,,,335965,14675,".ci/run on a fresh clone of the release commit with an empty HOME: 4 passed, 0 failed; starting utilization 51.3%"
 ci-04,efc9775,global placement,,,,,,335965,14675,".ci/run on a fresh clone with an empty HOME: 5 passed, 0 failed, the mutant-92 proof among them (PASS on the mutant, FAIL as required on the negative case)"
+eco-02a,,detailed route,,,,0,15782,,,"release 1.1 ECO, attempt 1: new cells at the centre of what they connect, incremental global route without the flow's layers and capacities, other wires kept; stopped with about 14,800 violations late in the second pass (script not yet committed)"
+eco-02b,,detailed route,,,,0,18480,,,"release 1.1 ECO, attempt 2: as attempt 1 with every wire cleared; first pass 22 minutes, 1.82 million um of wire against 1.53 in 1.0; stopped (script not yet committed)"
+eco-02c,,route and timing ECO check,0.593,0.000,0.065,0,0,,,"release 1.1 ECO, attempt 3: new cells spread by the global placer with the rest locked, the flow's global-route settings, every wire cleared; routed clean, one fanout miss per mode and corner (new register on a clock leaf with 8 sinks; script not yet committed)"
+eco-02d,,detailed route,,,,0,0,,,"release 1.1 ECO, attempt 4: as attempt 3 with other wires kept; routed clean in five passes, but extraction left six clock trunk nets without parasitics (script not yet committed)"
+eco-02e,ddb639c,route and timing ECO check,0.411,0.000,0.055,0,0,,,"release 1.1 ECO, attempt 5: register on a clock leaf with room, chained in its own module, every clock net routed again; no miss at sign-off's parasitics, but wptr_ram's clock pins 101 ps before the core mean (skew schedule tolerance 100 ps)"

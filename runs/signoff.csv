@@ -33,3 +33,37 @@ dsync,setup_slack_ns,0.384257
 dsync,synth_cells,13961
 dsync,timed_endpoints,19522
 dsync,wire_length_um,1.5289e+06
+dsync_clear_alarms,bench_ds3_delivered_bps,1.34251e+08
+dsync_clear_alarms,bench_ds3_offered_bps,1.34208e+08
+dsync_clear_alarms,bench_ds3_rate_error_ppm,318
+dsync_clear_alarms,bench_e1_delivered_bps,1.29035e+08
+dsync_clear_alarms,bench_e1_offered_bps,1.29109e+08
+dsync_clear_alarms,bench_e1_rate_error_ppm,578
+dsync_clear_alarms,bench_forced_slips,704
+dsync_clear_alarms,bench_low_fill_ds3_max,32
+dsync_clear_alarms,bench_low_fill_ds3_min,25
+dsync_clear_alarms,bench_low_fill_t1_max,10
+dsync_clear_alarms,bench_low_fill_t1_min,3
+dsync_clear_alarms,bench_mixed_delivered_bps,1.30884e+08
+dsync_clear_alarms,bench_mixed_offered_bps,1.30976e+08
+dsync_clear_alarms,bench_mixed_rate_error_ppm,702
+dsync_clear_alarms,bench_seed_bypass_offsets,2
+dsync_clear_alarms,bench_slips,0
+dsync_clear_alarms,bench_t1_delivered_bps,1.29659e+08
+dsync_clear_alarms,bench_t1_offered_bps,1.29707e+08
+dsync_clear_alarms,bench_t1_rate_error_ppm,370
+dsync_clear_alarms,bench_three_bit_beats,6504
+dsync_clear_alarms,bench_visit_cycles,128
+dsync_clear_alarms,cell_area_um2,418524
+dsync_clear_alarms,core_area_um2,1.35155e+06
+dsync_clear_alarms,die_area_um2,1.46313e+06
+dsync_clear_alarms,excepted_endpoints,82
+dsync_clear_alarms,exceptions,12
+dsync_clear_alarms,hold_slack_ns,0.055206
+dsync_clear_alarms,max_delays_ns,8.7
+dsync_clear_alarms,period_ns,8.7
+dsync_clear_alarms,power_mw,26.6053
+dsync_clear_alarms,setup_slack_ns,0.410528
+dsync_clear_alarms,synth_cells,14223
+dsync_clear_alarms,timed_endpoints,19527
+dsync_clear_alarms,wire_length_um,1.5881e+06

@@ -14,6 +14,23 @@ start = "build/flow/results/ihp-sg13g2/dsync/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the ECO removes the gates of the old cones that drive nothing after the change, and the new register of the clear command joins the clock tree as a sink; eco/clear_alarms_frozen.toml lists them from the ECO's records"
 
+# Goals of the ECO, from the patch's size (runs/eco-02-clear-alarms.rst):
+# 1,023 cells of synthesis, about one repair buffer for every five, the
+# nets that those cells and the removed logic touch, and at most as many
+# neighbours again that the detailed router moves aside, and no cell of the
+# release moved.
+[[goal]]
+figure = "cells_added"
+max = 1300
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3300
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
