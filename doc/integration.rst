@@ -297,7 +297,7 @@ during shift or capture is not supported.
    * - chain
      - ports
      - domain
-     - length (scan flush of run-14)
+     - length (scan flush of eco-02)
      - ``scan_in`` y (run-14)
      - ``scan_out`` y (run-14)
    * - 0
@@ -309,7 +309,7 @@ during shift or capture is not supported.
    * - 1
      - ``scan_in[1]`` to ``scan_out[1]``
      - ``clk_core``
-     - 492
+     - 493
      - 427.14
      - 365.82
    * - 2
@@ -348,6 +348,10 @@ during shift or capture is not supported.
      - 485
      - 422.10
      - 366.66
+
+Release 1.1 added one register, the decoder's clear command, to chain 1,
+after ``u_in_port.u_decoder.slot_byte[6]``, so that chain is one flop longer
+than in 1.0 (492). The pin positions are those of 1.0.
 
 Hand-off views
 --------------

@@ -758,8 +758,10 @@ connects, the global placer spreads the new cells with every other cell
 locked, and the legaliser places them. Slew, fanout and setup are repaired
 on placement estimates, and logic that drives nothing any more is removed.
 The nets whose pins changed lose their wires and are routed globally again,
-incrementally, with the flow's layers and capacities, while every other net
-keeps its wires and guides. The stock detailed-route and fill stages, which
+incrementally, with the flow's layers and capacities. The nine nets of the
+clock trunk keep their guides and lose their wires too, because the detailed
+router reads kept trunk wires back in a form that extraction misses. Every
+other net keeps its wires and guides. The stock detailed-route and fill stages, which
 route only what is open or in conflict, and the timing ECO above then
 follow. The sign-off equivalence check proves
 the final netlist against the patched RTL's netlist, so the simulation only

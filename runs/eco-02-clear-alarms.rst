@@ -67,8 +67,13 @@ Attempts
    * - 5
      - as 3, the new register on a clock leaf with room, chained in its own module
      - as 3
-     - other nets keep wires, the clock tree's nets routed again from their guides
-     - routed clean, no miss at sign-off's parasitics (this record)
+     - other nets keep wires, every net of the clock tree routed again from its guides
+     - routed clean, no miss at sign-off's parasitics; wptr_ram's clock pins 101 ps before the core mean
+   * - 6
+     - as 5
+     - as 3
+     - other nets keep wires, the nine clock trunk nets routed again from their guides
+     - routed clean, no miss at sign-off's parasitics (this record); wptr_ram's clock pins still 101 ps before the core mean
 
 Attempts 1 and 2 placed the decode of the clear's entry halfway between the
 decoder's ``command_slot`` registers and the alarm registers, so 128 decoded
@@ -85,7 +90,19 @@ width). The first chain position that attempt 5 chose was between the two
 stages of the core reset synchronizer, the nearest register of the same
 clock, so the new register now joins a chain in its own module.
 
-The ECO of attempt 5
+Attempt 5 routed every net of the clock tree again, and the skew schedule
+then found ``wptr_ram``'s clock pins 101 ps before the core registers' mean
+arrival at the slow corner, against 91 ps in 1.0 and a tolerance of 100 ps.
+Attempt 6 routed only the nine trunk nets again and gave the same figure.
+The pins themselves moved by 0.3 ps, while the core mean moved 10 ps later:
+the registers and banks in the east of the middle band, where the new cells
+are, arrive 11 to 16 ps later than in 1.0, and those in the west 2 to 4 ps.
+We take it that the new cells' wires load the clock leaves there. This miss
+of 1 ps stands open in ``tb/pending``. A fix would be a delay at
+``wptr_ram``'s clock pins, a change to the frozen clock tree, which was not
+tried.
+
+The ECO of attempt 6
 --------------------
 
 .. code-block:: text
@@ -98,11 +115,11 @@ The ECO of attempt 5
    [INFO RSZ-0038] Inserted 169 buffers in 45 nets.
    Functional ECO after repair (placement parasitics)
      slow  setup WNS   0.739 TNS     0.000  hold WNS   0.187 TNS     0.000
-   ECO: 311 nets under a non-default rule routed again
+   ECO: 9 clock trunk nets routed again
    ECO: 814 cells removed, 814 nets left empty and removed
    ECO: 1192 cells added, 814 removed, 1601 nets with new or changed pins
 
-Detailed routing took 20.5 minutes on 8 threads with three rounds of
+Detailed routing took 19.8 minutes on 8 threads with three rounds of
 antenna repair, and the timing ECO of ``mk/eco.mk`` then found no miss at
 sign-off's parasitics and passed the database on unchanged. Before is the
 1.0 layout (signoff-10), after is the ECO's, both extracted as sign-off
@@ -118,24 +135,24 @@ extracts.
      - hold after
    * - func, slow
      - +0.384
-     - +0.411
+     - +0.403
      - +0.155
-     - +0.147
+     - +0.156
    * - func, fast
      - +3.690
-     - +3.691
+     - +3.693
      - +0.059
-     - +0.055
+     - +0.061
    * - shift, slow
      - +17.039
-     - +17.059
+     - +17.060
      - +0.155
-     - +0.147
+     - +0.156
    * - shift, fast
      - +18.658
-     - +18.644
+     - +18.647
      - +0.059
-     - +0.055
+     - +0.061
 
 The layout below marks the 1,192 new cells in red: the alarm logic in the
 fill monitor's area at the east end of the middle band, and the decoder's

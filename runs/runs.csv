@@ -33,3 +33,4 @@ eco-02b,,detailed route,,,,0,18480,,,"release 1.1 ECO, attempt 2: as attempt 1 w
 eco-02c,,route and timing ECO check,0.593,0.000,0.065,0,0,,,"release 1.1 ECO, attempt 3: new cells spread by the global placer with the rest locked, the flow's global-route settings, every wire cleared; routed clean, one fanout miss per mode and corner (new register on a clock leaf with 8 sinks; script not yet committed)"
 eco-02d,,detailed route,,,,0,0,,,"release 1.1 ECO, attempt 4: as attempt 3 with other wires kept; routed clean in five passes, but extraction left six clock trunk nets without parasitics (script not yet committed)"
 eco-02e,ddb639c,route and timing ECO check,0.411,0.000,0.055,0,0,,,"release 1.1 ECO, attempt 5: register on a clock leaf with room, chained in its own module, every clock net routed again; no miss at sign-off's parasitics, but wptr_ram's clock pins 101 ps before the core mean (skew schedule tolerance 100 ps)"
+ci-05,5250418,global placement,,,,,,335965,14675,".ci/run on a fresh clone with an empty HOME, niced beside a make signoff: 6 passed, 0 failed, the bench of 1.1 on the patched copy among them (17 of 17)"
