@@ -176,6 +176,7 @@ check-clocks-final: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/dsync_slow.lib $(VIEWS)
 	$(call check_clocks,$<,$(VIEWS)/dsync_$$corner.spef,final)
 
 skew-schedule: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/dsync_slow.lib $(VIEWS)/dsync_fast.lib
+	@mkdir -p $(RUN_TABLES)
 	@failed=0; \
 	for mode in func shift; do for corner in slow fast; do \
 	  CHECK_DB=$< CHECK_SPEF=$(VIEWS)/dsync_$$corner.spef CHECK_MODE=$$mode CHECK_CORNER=$$corner \
