@@ -34,3 +34,4 @@ eco-02c,,route and timing ECO check,0.593,0.000,0.065,0,0,,,"release 1.1 ECO, at
 eco-02d,,detailed route,,,,0,0,,,"release 1.1 ECO, attempt 4: as attempt 3 with other wires kept; routed clean in five passes, but extraction left six clock trunk nets without parasitics (script not yet committed)"
 eco-02e,ddb639c,route and timing ECO check,0.411,0.000,0.055,0,0,,,"release 1.1 ECO, attempt 5: register on a clock leaf with room, chained in its own module, every clock net routed again; no miss at sign-off's parasitics, but wptr_ram's clock pins 101 ps before the core mean (skew schedule tolerance 100 ps)"
 ci-05,5250418,global placement,,,,,,335965,14675,".ci/run on a fresh clone with an empty HOME, niced beside a make signoff: 6 passed, 0 failed, the bench of 1.1 on the patched copy among them (17 of 17)"
+signoff-11,5250418,final,0.403,0.000,0.061,0,0,418524,,"make signoff from a clean clone: 1.0 rebuilt byte for byte (856b132c), SIGNOFF PASS dsync; ECO database 5aa59487, SIGNOFF FAIL dsync_clear_alarms on one capacitance (command_slot[6], 300.3 fF against 300), skew schedule missed by 1 ps on wptr_ram; 15 passed, 3 failed (one a missing table folder of 1.0, fixed in 2cad3a0)"
