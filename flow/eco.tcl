@@ -61,6 +61,18 @@ proc fanout_misses {} {
     return $misses
 }
 
+# Misses of one electrical kind (slew or capacitance). The timer's count
+# leaves out a miss within its own tolerance: a load of 300.3 fF against a
+# limit of 300 counted none (release 1.1, attempt 6), where sign-off fails
+# it. A kind whose worst slack is below zero counts at least once.
+proc electrical_misses {kind} {
+    set count [sta::max_${kind}_violation_count]
+    set slack [sta::max_${kind}_check_slack]
+    if {![string is double -strict $slack]} { fail "no $kind slack" }
+    if {!$count && $slack < 0} { set count 1 }
+    return $count
+}
+
 # Setup and hold slack of one corner, and the electrical misses
 proc misses {corner} {
     set setup [sta::worst_slack -max]
@@ -68,8 +80,8 @@ proc misses {corner} {
     foreach value [list $setup $hold] {
         if {![string is double -strict $value] || abs($value) > 1e6} { fail "no slack at the $corner corner" }
     }
-    set slew [sta::max_slew_violation_count]
-    set cap [sta::max_capacitance_violation_count]
+    set slew [electrical_misses slew]
+    set cap [electrical_misses capacitance]
     set fanout [llength [fanout_misses]]
     set count 0
     if {$setup < $::env(DSYNC_ECO_SETUP_TARGET)} { incr count }
@@ -149,9 +161,10 @@ log_cmd global_route -start_incremental
 
 # On nets that the resizer changes, timing falls back to the wire load
 # until they are routed again; the hold margin covers that, and the
-# detailed route of every net that follows.
-if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count] || [llength [fanout_misses]]} {
-    log_cmd repair_design -slew_margin 0 -cap_margin 0
+# detailed route of every net that follows. The margins of 2% take the
+# misses that the timer's own tolerance would pass.
+if {[electrical_misses slew] || [electrical_misses capacitance] || [llength [fanout_misses]]} {
+    log_cmd repair_design -slew_margin 2 -cap_margin 2
 }
 set worst_setup [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) { sta::worst_slack -max -scene $corner }]]
 if {$worst_setup < $::env(DSYNC_ECO_SETUP_TARGET)} {
