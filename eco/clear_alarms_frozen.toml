@@ -2,6 +2,7 @@
 [frozen]
 except = [
   "u_in_port.u_decoder.clear_alarms$_DFF_PN0_",
+  "clock_pad_2_1316890",
   "_14334_",
   "_14338_",
   "_14342_",

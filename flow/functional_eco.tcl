@@ -333,24 +333,7 @@ proc legalise {} {
 }
 legalise
 
-# Repair on placement parasitics. The cones come from synthesis without
-# buffers, so a decoded clear or visit drives 256 alarm inputs from one
-# gate. repair_design buffers and sizes them with the flow's margins, and
-# repair_timing then works on what still misses setup.
-set_dont_use $::env(DONT_USE_CELLS)
-set ::clock_tree_built 1
-source $::env(FLOW_CONSTRAINTS)/flow.sdc
-source $::env(LAYER_PARASITICS_FILE)
-source $::env(FLOW_SCRIPTS)/corner_slack.tcl
-estimate_parasitics -placement
-report_corner_slack "Functional ECO placed, before repair (placement parasitics)"
-log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-report_corner_slack "Functional ECO after repair (placement parasitics)"
-legalise
-
-# Nets whose pins changed lose their wires and are routed globally again;
-# every other net keeps its detailed wiring and its guides.
+# Nets whose pins differ from the release's
 proc changed_nets {} {
     global block pins_before
     set changed {}
@@ -364,7 +347,73 @@ proc changed_nets {} {
     return $changed
 }
 
-foreach net [changed_nets] {
+# Clock pads of the SRAMs. Each pair of DSYNC_ECO_CLOCK_PADS (mk/release.mk
+# gives the reason) names a buffer of the leaf padding of
+# flow/balance_leaves.tcl and the master of the same size that takes its
+# place. Its nets are routed again.
+set clock_pads {}
+set pad_nets {}
+foreach {name master_name} $::env(DSYNC_ECO_CLOCK_PADS) {
+    if {![string match clock_pad_* $name]} { fail "$name is not a clock pad" }
+    set inst [find_inst $name]
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} { fail "no master $master_name" }
+    set old [$inst getMaster]
+    if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
+        fail "$master_name is not of the size of [$old getName]"
+    }
+    if {![$inst swapMaster $master]} { fail "$name did not take $master_name" }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend pad_nets $net }
+    }
+    lappend clock_pads $name
+    puts "ECO: clock pad $name from [$old getName] to $master_name"
+}
+
+# Repair on placement parasitics. The cones come from synthesis without
+# buffers, so a decoded clear or visit drives 256 alarm inputs from one
+# gate. repair_design buffers and sizes them with the flow's margins, and
+# repair_timing then works on what still misses setup.
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+source $::env(FLOW_CONSTRAINTS)/flow.sdc
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(FLOW_SCRIPTS)/corner_slack.tcl
+estimate_parasitics -placement
+report_corner_slack "Functional ECO placed, before repair (placement parasitics)"
+log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+# The ECO's own nets again, with a capacitance margin of 40%. Their
+# placement estimates run light against sign-off's extraction: in attempt
+# 6, the net of u_in_port.u_decoder.command_slot[6], which crosses the core
+# to the clear's decode, read 224 fF here, under the 240 fF that the flow's
+# margin of 20% allows, and 300.3 fF at sign-off against the kit's 300. On
+# the changed nets over 50 fF, the routed wire capacitance came to 1.15
+# times the nominal placement estimate at the median and 1.73 times at
+# most; 40% on this corner's estimate, which is 11% over nominal, keeps
+# such a net under the limit. Every other net is held by dont_touch, so
+# that the repair adds buffers on the ECO's nets and sizes no cell of the
+# release.
+set eco_cap_margin 40
+set held {}
+set changed_names {}
+foreach net [changed_nets] { dict set changed_names [$net getName] 1 }
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $changed_names [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+}
+puts "ECO: [dict size $changed_names] changed nets repaired at a capacitance margin of $eco_cap_margin%, [llength $held] nets held"
+log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $eco_cap_margin
+foreach net $held { $net setDoNotTouch 0 }
+report_corner_slack "Functional ECO after repair (placement parasitics)"
+legalise
+
+# Nets whose pins changed lose their wires and are routed globally again;
+# every other net keeps its detailed wiring and its guides.
+foreach net [concat [changed_nets] $pad_nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
@@ -372,9 +421,8 @@ foreach net [changed_nets] {
 # The trunk nets under the rule of flow/clock_roots.tcl are routed again
 # from their guides too. Where their wires were kept, the detailed router
 # read them back so that extraction left six of them without parasitics.
-# Routing every net of the tree again instead moved the core registers'
-# mean arrival 10 ps later than that of the SRAM clock pins, which took
-# wptr_ram past the skew schedule's 100 ps.
+# Routing every net of the tree again gave the same arrivals as routing
+# only these nine (attempts 5 and 6).
 set trunk 0
 foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
@@ -429,13 +477,14 @@ foreach net [$block getNets] {
 puts "ECO: [llength $removed] cells removed, $emptied nets left empty and removed"
 
 # Records of the change
-set rerouted [lmap net [changed_nets] { $net getName }]
+set rerouted [lsort -unique [concat [lmap net [changed_nets] { $net getName }] [lmap net $pad_nets { $net getName }]]]
 foreach net [changed_nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 set added [lmap inst [$block getInsts] { expr {[dict exists $start_master [$inst getName]] ? [continue] : [$inst getName]} }]
-foreach {file names} [list added_cells.txt $added removed_cells.txt $removed rerouted_nets.txt $rerouted] {
+foreach {file names} [list added_cells.txt $added removed_cells.txt $removed rerouted_nets.txt $rerouted \
+        clock_pads.txt $clock_pads] {
     set channel [open $eco_dir/$file w]
     puts $channel [join [lsort $names] \n]
     close $channel

@@ -54,6 +54,19 @@ $(RELEASE_DIR)/cones.tcl: $(RELEASE_BASE)/1_2_yosys.v $(RELEASE_RESULTS)/1_2_yos
 	head -n 4 $(RELEASE_DIR)/cones.log
 	mv $@.new $@
 
+# Clock pads of the SRAMs, as pairs of a pad buffer and its new master.
+# The plan puts wptr_ram's clock pins at the core registers' mean arrival.
+# The leaf padding of 1.0 left them 91 ps ahead of it at the slow corner,
+# near the skew schedule's tolerance of 100 ps, and in attempt 6 of this
+# ECO the new wires beside the core tree's upper levels added 2 to 9 fF of
+# coupling to its nets, which made the registers 10 ps later on average
+# (101 ps). The middle buffer of wptr_ram's pad chain becomes the kit's
+# smallest delay cell, of the same size. Timed in attempt 6's database, the
+# views' parasitics then put the pins 11 ps (slow) and 6 ps (fast) ahead of
+# the mean, and sign-off's gave wptr_ram's paths a worst hold slack of
+# 0.121 ns (fast) and setup slack of 1.691 ns (slow).
+DSYNC_ECO_CLOCK_PADS := clock_pad_2_1316890 sg13g2_dlygate4sd1_1
+
 # The cones in the routed 1.0 database, placed, repaired and globally
 # routed
 $(RELEASE_STAMPS)/functional_eco: FORCE
@@ -62,6 +75,7 @@ $(RELEASE_STAMPS)/functional_eco: FORCE
 
 $(RELEASE_RESULTS)/5_1_grt.odb: $(RELEASE_BASE)/6_final.odb $(RELEASE_DIR)/cones.tcl $(RELEASE_STAMPS)/functional_eco
 	ECO_START=$(RELEASE_BASE)/6_final.odb ECO_CONES=$(RELEASE_DIR)/cones.tcl ECO_DIR=$(RELEASE_DIR) \
+		DSYNC_ECO_CLOCK_PADS="$(DSYNC_ECO_CLOCK_PADS)" \
 		$(ORFS) FLOW_VARIANT=$(RELEASE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco.tcl \
 		RUN_LOG_NAME_STEM=5_0_functional_eco
 

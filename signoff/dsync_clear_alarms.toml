@@ -12,7 +12,7 @@ gds = "build/flow/results/ihp-sg13g2/dsync/clear_alarms/6_final.gds"
 [frozen]
 start = "build/flow/results/ihp-sg13g2/dsync/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the ECO removes the gates of the old cones that drive nothing after the change, and the new register of the clear command joins the clock tree as a sink; eco/clear_alarms_frozen.toml lists them from the ECO's records"
+reason = "the ECO removes the gates of the old cones that drive nothing after the change, the new register of the clear command joins the clock tree as a sink, and one buffer of wptr_ram's clock padding becomes a delay cell of the same size in its place, which brings wptr_ram's clock pins back to the core registers' mean arrival (mk/release.mk gives the figures); eco/clear_alarms_frozen.toml lists them from the ECO's records"
 
 # Goals of the ECO, from the patch's size (runs/eco-02-clear-alarms.rst):
 # 1,023 cells of synthesis, about one repair buffer for every five, the
