@@ -417,7 +417,7 @@ at 1. ``clk_core`` and ``clk_line`` have no arcs there. Both modes name the
 cell ``dsync``, so a chip analysis loads the views of one mode. Each chain
 is timed at both ends against ``clk_scan`` at the pin, and the demapper and
 line-interface buses are timed against it too. The figures below are from
-the views of release 1.1 (eco-02; rise, smallest load for clock-to-output).
+the views of release 1.1 (eco-03; rise, smallest load for clock-to-output).
 
 .. list-table::
    :header-rows: 1
@@ -426,22 +426,22 @@ the views of release 1.1 (eco-02; rise, smallest load for clock-to-output).
      - slow
      - fast
    * - ``clk_scan`` insertion, earliest to latest
-     - 1.828 to 2.228 ns
-     - 0.778 to 0.927 ns
+     - 1.828 to 2.219 ns
+     - 0.778 to 0.925 ns
    * - ``scan_in[6]`` setup
-     - -1.663 ns
-     - -0.698 ns
+     - -1.660 ns
+     - -0.697 ns
    * - ``scan_in[6]`` hold
-     - 1.751 ns
-     - 0.730 ns
+     - 1.748 ns
+     - 0.728 ns
    * - ``scan_in[0]`` hold
-     - 1.078 ns
+     - 1.079 ns
      - 0.495 ns
    * - ``scan_out[6]`` clock-to-output
-     - 3.408 ns
+     - 3.412 ns
      - 1.406 ns
    * - ``scan_out[0]`` clock-to-output
-     - 4.597 ns
+     - 4.600 ns
      - 1.800 ns
 
 The hold figures at ``scan_in`` are large because ``clk_scan`` reaches the
@@ -461,15 +461,19 @@ fast corner).
 Changes from release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 is an ECO on the routed 1.0 database (``runs/eco-02-clear-alarms.rst``).
-Its ports, pin shapes, pin order, outline and clock tree are those of 1.0,
-which sign-off's frozen check holds, so the LEF's pins and the chip's
-routing to them do not change. The only functional change at the ports is
-opcode 3 (interface specification, section Configuration packets). Timing
-at the ports moves by a few picoseconds, because the clock trunk was routed
-again from its guides and one register joined a clock leaf. The figures
-below are read from the func Liberty views of each release (rise, smallest
-load for clock-to-output).
+Release 1.1 is an ECO on the routed 1.0 database (``runs/eco-02-clear-alarms.rst``
+and ``runs/eco-03-clear-alarms.rst``). Its ports, pin shapes, pin order and
+outline are those of 1.0, which sign-off's frozen check holds, so the LEF's
+pins and the chip's routing to them do not change. The clock tree is that
+of 1.0 with two listed changes: one register joined a clock leaf, and one
+buffer of the pad chain ahead of ``wptr_ram``'s clock pins became a delay
+cell, which brings those pins from 91 ps before the core registers' mean
+arrival (1.0) to 8 ps before it at the slow corner. The only functional
+change at the ports is opcode 3 (interface specification, section Configuration
+packets). Timing at the ports moves by a few picoseconds, because the
+clock trunk was routed again from its guides and the new wires couple to
+the tree's upper levels. The figures below are read from the func Liberty
+views of each release (rise, smallest load for clock-to-output).
 
 .. list-table::
    :header-rows: 1
@@ -481,24 +485,24 @@ load for clock-to-output).
      - fast, 1.1
    * - ``clk_core`` insertion, earliest to latest
      - 1.878 to 2.211 ns
-     - 1.887 to 2.227 ns
+     - 1.883 to 2.218 ns
      - 0.791 to 0.920 ns
-     - 0.796 to 0.926 ns
+     - 0.794 to 0.923 ns
    * - ``clk_line`` insertion, earliest to latest
      - 1.151 to 1.288 ns
-     - 1.152 to 1.291 ns
+     - 1.150 to 1.290 ns
      - 0.482 to 0.538 ns
-     - 0.482 to 0.538 ns
+     - 0.482 to 0.539 ns
    * - ``liu_valid`` clock-to-output
      - 3.899 ns
-     - 3.901 ns
+     - 3.904 ns
      - 1.557 ns
-     - 1.559 ns
+     - 1.560 ns
    * - ``dmp_data[0]`` setup, hold
      - -0.347, 0.427 ns
-     - -0.345, 0.425 ns
+     - -0.346, 0.426 ns
      - -0.186, 0.217 ns
-     - -0.184, 0.215 ns
+     - -0.186, 0.216 ns
 
 The views themselves changed as follows.
 

@@ -756,7 +756,15 @@ nearest register of the same clock and reset whose clock leaf has room
 under the fanout limit of 8, so the tree gains one sink and no cell. Each new cell starts at the centre of the cells that it
 connects, the global placer spreads the new cells with every other cell
 locked, and the legaliser places them. Slew, fanout and setup are repaired
-on placement estimates, and logic that drives nothing any more is removed.
+on placement estimates. The changed nets are then repaired once more at a
+capacitance margin of 40%, with every other net held, because their
+placement estimates ran up to 1.73 times light against sign-off's
+extraction; this adds buffers on them alone. Logic that drives nothing any
+more is removed. Where the change moves the core registers' mean arrival
+against an SRAM's clock pins, a buffer of that SRAM's clock padding can
+take another master of the same size in its place: release 1.1 does so
+for ``wptr_ram``, whose pins the ECO's coupling onto the tree had left
+101 ps ahead of the mean (``mk/release.mk``).
 The nets whose pins changed lose their wires and are routed globally again,
 incrementally, with the flow's layers and capacities. The nine nets of the
 clock trunk keep their guides and lose their wires too, because the detailed
