@@ -54,16 +54,16 @@ dsync_clear_alarms,bench_t1_offered_bps,1.29707e+08
 dsync_clear_alarms,bench_t1_rate_error_ppm,370
 dsync_clear_alarms,bench_three_bit_beats,6504
 dsync_clear_alarms,bench_visit_cycles,128
-dsync_clear_alarms,cell_area_um2,418524
+dsync_clear_alarms,cell_area_um2,418932
 dsync_clear_alarms,core_area_um2,1.35155e+06
 dsync_clear_alarms,die_area_um2,1.46313e+06
 dsync_clear_alarms,excepted_endpoints,82
 dsync_clear_alarms,exceptions,12
-dsync_clear_alarms,hold_slack_ns,0.055206
+dsync_clear_alarms,hold_slack_ns,0.06612
 dsync_clear_alarms,max_delays_ns,8.7
 dsync_clear_alarms,period_ns,8.7
-dsync_clear_alarms,power_mw,26.6053
-dsync_clear_alarms,setup_slack_ns,0.410528
+dsync_clear_alarms,power_mw,26.611
+dsync_clear_alarms,setup_slack_ns,0.402973
 dsync_clear_alarms,synth_cells,14223
 dsync_clear_alarms,timed_endpoints,19527
-dsync_clear_alarms,wire_length_um,1.5881e+06
+dsync_clear_alarms,wire_length_um,1.58865e+06
