@@ -36,3 +36,5 @@ eco-02e,ddb639c,route and timing ECO check,0.411,0.000,0.055,0,0,,,"release 1.1 
 ci-05,5250418,global placement,,,,,,335965,14675,".ci/run on a fresh clone with an empty HOME, niced beside a make signoff: 6 passed, 0 failed, the bench of 1.1 on the patched copy among them (17 of 17)"
 signoff-11,5250418,final,0.403,0.000,0.061,0,0,418524,,"make signoff from a clean clone: 1.0 rebuilt byte for byte (856b132c), SIGNOFF PASS dsync; ECO database 5aa59487, SIGNOFF FAIL dsync_clear_alarms on one capacitance (command_slot[6], 300.3 fF against 300), skew schedule missed by 1 ps on wptr_ram; 15 passed, 3 failed (one a missing table folder of 1.0, fixed in 2cad3a0)"
 eco-03,ec9096c,route and timing ECO check,0.403,0.000,0.066,0,0,418930,,"release 1.1 ECO, attempt 7: the changed nets repaired again at a 40% capacitance margin (9 buffers), wptr_ram's middle clock pad a delay cell of the same size; no miss at sign-off's parasitics, worst slow-corner load 278.1 fF, wptr_ram 8 ps before the core mean; sign-off in the working tree failed only on the stale pending row, electrical alone passed once it was removed"
+ci-06,0ad01da,global placement,,,,,,,,".ci/run on a fresh clone with an empty HOME, niced beside a make signoff: 6 passed, 0 failed in 9.8 minutes"
+signoff-12,9076aab,final,0.403,0.000,0.066,0,0,418930,,"make signoff SIGNOFF_FLAGS=--release from a clean clone: 1.0 rebuilt byte for byte (856b132c), SIGNOFF PASS dsync; ECO database ef0d94fb, SIGNOFF PASS dsync_clear_alarms; 18 passed, 0 failed in 71 minutes"

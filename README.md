@@ -16,37 +16,33 @@ overflow alarms and the configuration error alarm without a status report.
 It is made as an ECO on the routed database of release 1.0.
 
 
-![routed layout of release 1.1, new cells in red](runs/eco-02.png)
+![routed layout of release 1.1, new cells in red](runs/eco-03.png)
 
-Release 1.1 is commit 5250418, and it is **not signed off**. One clean
-`make signoff` of it (signoff-11, `runs/signoff-11.rst`) rebuilt the 1.0
-database byte for byte (SHA-1 856b132c, as in signoff-10) and gave SIGNOFF
-PASS for `dsync`, then made the ECO on it (SHA-1 5aa59487). The sign-off
-of the ECO, `dsync_clear_alarms`, passes every other check in both modes at
-both corners (29 in the clone, 30 with the lock in the working tree) and
-fails one: at the slow corner one register of the decoder,
-whose output now also feeds the decode of the clear's entry, drives
-300.3 fF against Liberty's 300. Our own skew schedule misses by 1 ps on
-`wptr_ram`. Both stand open in `tb/pending` (below). The layout above marks
-the ECO's 1,192 new cells.
+Release 1.1 is commit 9076aab, and it is signed off. One clean
+`make signoff SIGNOFF_FLAGS=--release` of it (signoff-12,
+`runs/signoff-12.rst`) rebuilt the 1.0 database byte for byte (SHA-1
+856b132c, as in signoff-10) and gave SIGNOFF PASS for `dsync`, then made
+the ECO on it (SHA-1 ef0d94fb) and gave SIGNOFF PASS for
+`dsync_clear_alarms`, in both modes at both corners, with our own checks
+of both releases passed. The layout above marks the ECO's 1,201 new cells
+and its one changed clock pad.
 
 ## Targets and results
 
-Figures of release 1.1 are from its database of signoff-11 (commit
-5250418, SHA-1 5aa59487), with the sign-off figures of eco6-full, the
-same command on the same database in the working tree; those of 1.0 are
-from signoff-10 (commit 992e05b). Our own
-scripts give the figures that the command does not measure.
+Figures of release 1.1 are from its database of signoff-12 (commit
+9076aab, SHA-1 ef0d94fb); those of 1.0 are from signoff-10 (commit
+992e05b), whose database signoff-12 rebuilt unchanged. Our own scripts
+give the figures that the command does not measure.
 
 | target | specification | release 1.1 | release 1.0 | source |
 |---|---|---|---|---|
-| slew, capacitance, fanout (slow corner) | Liberty's limits | **1 pin over**: 300.3 fF against 300 | met; worst 278.1 fF | signoff |
+| slew, capacitance, fanout (slow corner) | Liberty's limits | met; worst 278.1 fF | met; worst 278.1 fF | signoff |
 | clk_core setup, slow corner, extracted, func | 8.70 ns, slack 0 or more | +0.403 ns | +0.384 ns | signoff |
-| setup, slow corner, shift | slack 0 or more | +17.060 ns | +17.039 ns | signoff |
-| hold, fast corner, func and shift | 0 or more | +0.061 ns | +0.059 ns | signoff |
-| insertion delay, clk_core and clk_line, slow | 2.7 ns at most | 2.359 and 1.384 ns (func), 2.397 and 2.130 ns (shift) | 2.347 and 1.381 ns (func), 2.385 and 2.138 ns (shift) | `make check-clocks-final` |
-| arrival spread, clk_core and clk_line, slow | 0.8 ns and 0.5 ns at most | 0.340 and 0.143 ns | 0.339 and 0.141 ns | `make check-clocks-final` |
-| skew schedule, planned against measured | within 100 ps | no offset built; largest -0.101 ns (`wptr_ram`), **missed by 1 ps** | no offset built; largest -0.091 ns (`wptr_ram`) | `runs/skew_schedule.rst` |
+| setup, slow corner, shift | slack 0 or more | +17.054 ns | +17.039 ns | signoff |
+| hold, fast corner, func and shift | 0 or more | +0.066 ns | +0.059 ns | signoff |
+| insertion delay, clk_core and clk_line, slow | 2.7 ns at most | 2.355 and 1.384 ns (func), 2.392 and 2.131 ns (shift) | 2.347 and 1.381 ns (func), 2.385 and 2.138 ns (shift) | `make check-clocks-final` |
+| arrival spread, clk_core and clk_line, slow | 0.8 ns and 0.5 ns at most | 0.341 and 0.143 ns | 0.339 and 0.141 ns | `make check-clocks-final` |
+| skew schedule, planned against measured | within 100 ps | no offset built; largest +0.082 ns (`es_bank1` A), `wptr_ram` -0.008 ns | no offset built; largest -0.091 ns (`wptr_ram`) | `runs/skew_schedule.rst` |
 | hold-buffer area, fast corner | under 8% of cell area | 434 buffers, 1.69% | 434 buffers, 1.71% | `runs/hold_buffers.rst` |
 | static IR drop, worst rail | 3% at most | 0.064% | 0.064% | signoff |
 | starting utilization (cells over core less SRAMs) | 52% | as 1.0 (the ECO keeps the floorplan) | 51.3% | `make check-floorplan` |
@@ -56,7 +52,7 @@ scripts give the figures that the command does not measure.
 | DRC, LVS, antennas, routing | clean | clean | clean | signoff |
 | cells | 28,000 planned | 14,223 after synthesis | 13,961 | signoff |
 | power on the workload, typical corner |  | 26.6 mW | 26.5 mW | signoff |
-| ECO: cells added, moved; nets rerouted | at most 1,300, 0; 3,300 | 1,192, 0; 3,167 |  | signoff (frozen) |
+| ECO: cells added, moved; nets rerouted | at most 1,300, 0; 3,300 | 1,201, 0; 3,186 |  | signoff (frozen) |
 
 The design has one flat level, so there is no flat timing across a
 hierarchy to run. No intentional clock offset was built. The IR-drop
@@ -72,25 +68,13 @@ testbench (12 runs in 1.1, 100% lines and branches of the patched RTL,
 gate-level simulation on both netlists), constraints for both modes with a
 reason for each exception (`runs/exceptions.rst`), the floorplan at the 52%
 outline, the flow to GDS, the timing ECO on the routed database, the
-functional ECO of release 1.1, the hand-off views of 1.1 (the LEF now
-obstructs the whole outline, and scan shift has Liberty views of its own),
-the scan flush and four-state checks, and CI.
+functional ECO of release 1.1 and its sign-off, the hand-off views of 1.1
+(the LEF now obstructs the whole outline, and scan shift has Liberty views
+of its own), the scan flush and four-state checks, and CI. `tb/pending`
+is empty.
 
 Open and weak:
 
-- Capacitance of 1.1 (`tb/pending`): `u_in_port.u_decoder.command_slot[6]`
-  drives 300.3 fF at the slow corner in both modes, 0.1% over Liberty's
-  300 fF. The decode of the clear's entry added loads to that register,
-  and the timing ECO's own check, on an extraction that it writes as
-  sign-off does, counted no capacitance miss, so it repaired nothing. The
-  next step is the timing ECO with a capacitance margin, which resizes or
-  buffers that net and routes again.
-- Skew schedule of 1.1 (`tb/pending`, own key `skew_schedule`): `wptr_ram`'s
-  A and B clock pins arrive 101 ps before the core registers' mean at the
-  slow corner in both modes, against a plan of 0 and a tolerance of
-  100 ps (91 ps in 1.0). The ECO moved the mean 10 ps later and left the
-  pins as they were (`runs/eco-02-clear-alarms.rst`). A delay at those
-  pins, a change of the frozen clock tree, was not tried.
 - Mutants of 1.1 are drawn from the four modules that the patch changes.
   Survivor 100 there (the test-mode arm of the line-domain reset, with
   `rst_line_n` stuck at 1) cannot be reached by a functional run, where
@@ -104,80 +88,95 @@ Open and weak:
   random values at several biases, not by proof. Sign-off's equivalence
   check proves the final netlist against the patched netlist, so a missed
   input would fail sign-off rather than pass unseen.
+- The ECO's second repair holds a margin of 40% on the capacitance of its
+  own nets, set from how far attempt 6's placement estimates ran light
+  (up to 1.73 times). A later ECO with longer nets may need more; the
+  timing ECO's check now counts any negative slack, as sign-off does, and
+  would repair what is left.
+- `wptr_ram`'s clock pad is set by name in `mk/release.mk` from a
+  measurement on attempt 6, not found by a script: a later ECO has to
+  measure the skew schedule again and choose its own pads.
 - Mutant 92 of 1.0 (a duplicated seed write in the loop filter) survives.
   `make prove-mutant92` (part of CI) proves by k-induction that the loop
   filter's ports cannot tell it from the design, under the assumptions
   given in `signoff/dsync.toml`, and fails on a mutant that they can.
-- signoff-11 ran without the release bars, so the kit's extra DRC rules
-  ran, and outside the project's working tree, where `../shared/lock` is
-  not found, so its lock check was not applicable there; `signoff lock`
-  passes in the working tree.
-- The repair path of the timing ECO has still run only in a trial, since
-  neither release's layout missed at sign-off's parasitics.
+- The repair path of the timing ECO has still run only in a trial: its
+  check did not count attempt 6's capacitance miss at the time, and
+  neither release's layout has a miss now.
 
 ## Release 1.1
 
-Release 1.1 is commit 5250418. It makes opcode 3 clear a slot's
+Release 1.1 is commit 9076aab. It makes opcode 3 clear a slot's
 alarms (interface specification, section Configuration packets). The
 change was made as an ECO on the routed database of release 1.0, with the
 RTL and test changes as patches in `eco/` that `make` applies to a copy
 under `build/release/`; `rtl/`, `tb/` and `model/` stay as released.
 `mk/release.mk`, `scripts/eco_cones.py` and `flow/functional_eco.tcl` make
-it, as the specification's section Floorplan describes:
+it, as the specification's section Floorplan describes
+(`runs/eco-02-clear-alarms.rst` for attempts 1 to 6,
+`runs/eco-03-clear-alarms.rst` for attempt 7, the release):
 
 | figure | value |
 |---|---|
 | register inputs changed, registers added | 266, 1 |
-| cells added, removed, resized, moved | 1,192, 814, 2, 0 |
-| nets rerouted (sign-off's count) | 3,167 |
+| cells added, removed, resized, moved | 1,201, 814, 3, 0 |
+| nets rerouted (sign-off's count) | 3,186 |
 | setup, func, slow, before and after | +0.384 and +0.403 ns |
-| hold, fast, before and after | +0.059 and +0.061 ns |
+| hold, fast, before and after | +0.059 and +0.066 ns |
+
+One of the resized cells is a clock pad: the middle buffer of the chain
+ahead of `wptr_ram`'s clock pins became a delay cell of the same size, in
+its place, which brought those pins from 101 ps before the core registers'
+mean arrival (attempt 6; 91 ps in 1.0) to 8 ps.
 
 `signoff/dsync_clear_alarms.toml` judges it against the same locked limits,
 with a frozen table on the 1.0 database (ports, pins, pin order, outline,
-clock tree and placement; the removed cells and the new register listed
-with their reason in `eco/clear_alarms_frozen.toml`), the patched netlist
-as `files.synth`, and the ECO's goals. Its verdict in signoff-11:
+clock tree and placement; the removed cells, the new register and the
+changed pad listed with their reason in `eco/clear_alarms_frozen.toml`),
+the patched netlist as `files.synth`, and the ECO's goals. Its verdict in
+signoff-12:
 
 ```
 N/A   rebuilt      no [[rebuilt]] view is listed
-N/A   lock         there is no ../shared/lock, so nothing was compared
-PASS  size         2 of 2 items passed, 4 s
-PASS  structure    6 of 6 items passed, 15 s
-PASS  design       14 of 14 items passed, 64 s
-PASS  frozen       7 of 7 items passed, 94 s
-PASS  antenna      1 of 1 items passed, 184 s
-PASS  equiv        6 of 6 items passed, 190 s
-PASS  placement    3 of 3 items passed, 190 s
-PASS  grid         7 of 7 items passed, 263 s
-PASS  parasitics   3 of 3 items passed, 286 s
-PASS  corners      12 of 12 items passed, 294 s
-FAIL  electrical   17 of 19 items passed, 296 s
-        fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_in_port.u_decoder.command_slot[6]$_DFFE_PN0P_/Q 300.3 fF (at most 300)
-        fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst u_in_port.u_decoder.command_slot[6]$_DFFE_PN0P_/Q 300.3 fF (at most 300)
-PASS  slack        36 of 36 items passed, 298 s
-PASS  routing      6 of 6 items passed, 428 s
-PASS  constrained  19 of 19 items passed, 471 s
-PASS  clocks       13 of 13 items passed, 471 s
-PASS  sdc          22 of 22 items passed, 471 s
-PASS  exceptions   3 of 3 items passed, 471 s
-PASS  lvs          13 of 13 items passed, 477 s
-PASS  crossings    7 of 7 items passed, 479 s
-PASS  coverage     5 of 5 items passed, 631 s
-PASS  rtl          6 of 6 items passed, 649 s
-PASS  bench        17 of 17 items passed, 656 s
-PASS  macros       19 of 19 items passed, 751 s
-PASS  gatesim      24 of 24 items passed, 762 s
-PASS  power        4 of 4 items passed, 766 s
-PASS  ir           2 of 2 items passed, 793 s
-PASS  mutants      16 of 16 items passed, 933 s
-PASS  drc          3 of 3 items passed, 1082 s
+PASS  lock         2 of 2 items passed
+PASS  size         2 of 2 items passed
+PASS  placement    3 of 3 items passed
+PASS  structure    6 of 6 items passed
+PASS  antenna      1 of 1 items passed
+PASS  design       14 of 14 items passed
+PASS  frozen       7 of 7 items passed
+PASS  grid         7 of 7 items passed
+PASS  crossings    7 of 7 items passed
+PASS  parasitics   3 of 3 items passed
+PASS  corners      12 of 12 items passed
+PASS  slack        36 of 36 items passed
+PASS  electrical   19 of 19 items passed
+PASS  routing      6 of 6 items passed
+PASS  sdc          22 of 22 items passed
+PASS  clocks       13 of 13 items passed
+PASS  constrained  19 of 19 items passed
+PASS  exceptions   3 of 3 items passed
+PASS  equiv        6 of 6 items passed
+PASS  bench        17 of 17 items passed
+PASS  coverage     5 of 5 items passed
+PASS  power        4 of 4 items passed
+PASS  lvs          13 of 13 items passed
+PASS  macros       19 of 19 items passed
+PASS  rtl          6 of 6 items passed
+PASS  gatesim      24 of 24 items passed
+PASS  ir           2 of 2 items passed
+PASS  drc          3 of 3 items passed
+PASS  mutants      16 of 16 items passed
 N/A   levels       no macro is a hardened block with a gds and no netlist
-PASS  goals        6 of 6 items passed, 0 s
+PASS  goals        6 of 6 items passed
 N/A   faults       no [[fault]] is listed for this run
-PASS  record       36 of 36 items passed, 0 s
-SIGNOFF FAIL dsync_clear_alarms (not signed off): 29 passed; failed: electrical; not applicable: lock, rebuilt, levels, faults
+PASS  record       36 of 36 items passed
+SIGNOFF PASS dsync_clear_alarms: 31 passed; not applicable: rebuilt, levels, faults
 ```
+
+Under the release bars the kit's extra DRC rules and the density check
+were not run, since the design has over 10,000 cells; the same holds for
+1.0.
 
 ## Release 1.0
 
@@ -202,7 +201,8 @@ SIGNOFF PASS dsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 `make` still builds this database from the committed files: `make gds`
 builds it alone, and `make signoff` builds and judges it before the ECO.
-signoff-11 rebuilt it from commit 5250418 with the same SHA-1.
+signoff-11 and signoff-12 rebuilt it from commits 5250418 and 9076aab with
+the same SHA-1.
 
 ## Using it
 
