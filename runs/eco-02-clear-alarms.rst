@@ -100,7 +100,7 @@ are, arrive 11 to 16 ps later than in 1.0, and those in the west 2 to 4 ps.
 We take it that the new cells' wires load the clock leaves there. This miss
 of 1 ps stands open in ``tb/pending``. A fix would be a delay at
 ``wptr_ram``'s clock pins, a change to the frozen clock tree, which was not
-tried.
+tried here; attempt 7 (``runs/eco-03-clear-alarms.rst``) made it.
 
 The ECO of attempt 6
 --------------------
