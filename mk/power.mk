@@ -60,7 +60,7 @@ FLOORPLAN_INPUTS += flow/power/floorplan.mk flow/power/outline.tcl flow/power/pi
 PLACE_INPUTS += flow/power/place.mk flow/power/post_global_place.tcl flow/spare_cells.tcl
 CTS_INPUTS += flow/power/cts.mk flow/power/split_gates.tcl flow/power/tree_depth.tcl flow/power/clock_slew.tcl flow/power/register_delay.tcl flow/power/sram_pads.tcl \
 	flow/power/repair.mk flow/power/post_cts.tcl flow/power/clock_fanout.tcl flow/power/sram_cones.tcl \
-	flow/power/branch_hold.tcl
+	flow/power/branch_hold.tcl flow/power/capture_group.tcl flow/skew_schedule.tcl
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(POWER_LAYOUT)
 endif

@@ -45,14 +45,22 @@ export DSYNC_SRAM_PAD_CELL = sg13g2_buf_8
 export DSYNC_SRAM_PAD_TOLERANCE = 0.05
 export DSYNC_SRAM_PAD_ROUNDS = 4
 
-# Late branches (flow/power/tree_depth.tcl): the line tree's first buffer
-# beside the line clock mux when it lies farther than the reach (um), and
-# clock gates whose registers arrive later than the core tree's mean by
-# more than the margin (ns) lifted one level, latest first
+# Late branches (flow/power/tree_depth.tcl): a buffer beside the line
+# clock mux when its loads lie farther than the reach (um), and clock gates
+# whose registers arrive later than the core tree's mean by more than the
+# margin (ns) lifted one level, latest first
 export DSYNC_LINE_ROOT_REACH = 200
 export DSYNC_LINE_ROOT_CELL = sg13g2_buf_16
 export DSYNC_GATE_LATE = 0.12
 export DSYNC_GATE_LIFT_ROUNDS = 3
+
+# V1 capture group (flow/power/capture_group.tcl): gates lifted, or their
+# leaf buffers sized up, while the group's mean lies more than this (ns)
+# after the core mean on the flow's estimates. Extraction read the group
+# 0.037 ns later than the estimates did in the trial after signoff-13, so
+# a bound of 0.03 leaves about 0.03 ns of the skew schedule's 0.1 ns in
+# hand.
+export DSYNC_CAPTURE_LATE = 0.03
 
 # Clock-pin slew (flow/power/clock_slew.tcl): sign-off's 150 ps at the
 # typical corner is about 0.23 ns at the slow corner, where the flow times

@@ -1,5 +1,6 @@
-# After the tree: constraints again, clock fanout, register delay, leaf balancing,
-# SRAM clock pads, repair
+# After the tree: constraints again, clock fanout, gate lifts, register delay,
+# leaf balancing, slow clock edges, the V1 capture group, SRAM clock pads,
+# repair
 
 # As in the base hook, the constraints are read again with the tree in
 # place, so that the port budgets find their reference registers.
@@ -11,8 +12,9 @@ source $::env(FLOW_SCRIPTS)/power/clock_fanout.tcl
 source $::env(FLOW_SCRIPTS)/power/tree_depth.tcl
 source $::env(FLOW_SCRIPTS)/power/register_delay.tcl
 source $::env(FLOW_SCRIPTS)/balance_leaves.tcl
-source $::env(FLOW_SCRIPTS)/power/sram_pads.tcl
 source $::env(FLOW_SCRIPTS)/power/clock_slew.tcl
+source $::env(FLOW_SCRIPTS)/power/capture_group.tcl
+source $::env(FLOW_SCRIPTS)/power/sram_pads.tcl
 source $::env(FLOW_SCRIPTS)/sram_outputs.tcl
 estimate_parasitics -placement
 

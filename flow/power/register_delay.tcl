@@ -22,20 +22,10 @@ foreach inst [$block getInsts] {
 if {$split eq ""} {
     utl::error FLW 951 "no register tree split from the core clock's macro tree"
 }
+# Its free-running clock pins (branch_sinks: flow/power/tree_depth.tcl)
 set free [dict create]
-set nets [list [[$split findITerm X] getNet]]
-while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[regexp {^sg13g2_(buf|dly)} [[$inst getMaster] getName]]} {
-            lappend nets [[$inst findITerm X] getNet]
-        } else {
-            dict set free "[$inst getName]/[[$iterm getMTerm] getName]" 1
-        }
-    }
+foreach iterm [branch_sinks [[$split findITerm X] getNet] {^sg13g2_(buf|dly)}] {
+    dict set free "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
 }
 
 proc register_offset {block free} {
