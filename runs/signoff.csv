@@ -88,16 +88,16 @@ dsync_power,bench_t1_offered_bps,1.29707e+08
 dsync_power,bench_t1_rate_error_ppm,370
 dsync_power,bench_three_bit_beats,6504
 dsync_power,bench_visit_cycles,128
-dsync_power,cell_area_um2,413736
+dsync_power,cell_area_um2,414505
 dsync_power,core_area_um2,1.35155e+06
 dsync_power,die_area_um2,1.46313e+06
-dsync_power,excepted_endpoints,82
+dsync_power,excepted_endpoints,84
 dsync_power,exceptions,12
-dsync_power,hold_slack_ns,0.079433
+dsync_power,hold_slack_ns,0.074048
 dsync_power,max_delays_ns,8.7
 dsync_power,period_ns,8.7
-dsync_power,power_mw,12.9029
-dsync_power,setup_slack_ns,0.333339
+dsync_power,power_mw,12.9392
+dsync_power,setup_slack_ns,0.059397
 dsync_power,synth_cells,13898
-dsync_power,timed_endpoints,19644
-dsync_power,wire_length_um,1.55776e+06
+dsync_power,timed_endpoints,19645
+dsync_power,wire_length_um,1.55686e+06
