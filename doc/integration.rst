@@ -531,7 +531,7 @@ Changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.0 is implemented afresh from synthesis, with the power patch on
-top of 1.1's function (``runs/power-02-release-2.0.rst``, signoff-13). The
+top of 1.1's function (``runs/power-02-release-2.0.rst``, attempt 5). The
 ports, pin shapes, pin order and outline are those of 1.1: every pin is
 placed from 1.1's final database, and sign-off's frozen check holds the
 four against it, so the LEF's pins and the chip's routing to them do not
@@ -546,29 +546,29 @@ Power on the workload at the typical corner, by sign-off's groups:
 
    * - group
      - release 1.1 (signoff-12)
-     - release 2.0 (database 13a1460e)
+     - release 2.0 (database 261186cb)
    * - clock tree
      - 6.97 mW
-     - 3.55 mW
+     - 3.57 mW
    * - registers
      - 8.18 mW
-     - 2.75 mW
+     - 2.74 mW
    * - logic
      - 1.61 mW
-     - 1.45 mW
+     - 1.47 mW
    * - SRAMs, sign-off's figure
      - 9.85 mW
      - 5.16 mW
    * - total
      - 26.61 mW
-     - 12.90 mW
+     - 12.94 mW
    * - SRAMs counted per access (``make power-count``)
      - 13.30 mW
      - 10.37 mW
 
 The port timing moves, because the output and input registers sit on a new
 tree. The figures are read from the func Liberty views of each release
-(rise, smallest load for clock-to-output).
+(the later of rise and fall at the smallest load for clock-to-output).
 
 .. list-table::
    :header-rows: 1
@@ -580,22 +580,22 @@ tree. The figures are read from the func Liberty views of each release
      - fast, 2.0
    * - ``clk_core`` latest insertion
      - 2.238 ns
-     - 2.421 ns
+     - 2.338 ns
      - 0.937 ns
-     - 0.971 ns
+     - 0.941 ns
    * - ``clk_line`` latest insertion
      - 1.309 ns
-     - 1.497 ns
+     - 1.355 ns
      - 0.542 ns
-     - 0.625 ns
+     - 0.567 ns
    * - ``liu_valid`` clock-to-output
      - 3.904 ns
-     - 4.196 ns
+     - 4.164 ns
      - 1.560 ns
-     - 1.725 ns
+     - 1.714 ns
 
-The slowest output (``liu_bits[0]``, 4.248 ns at the slow corner) still
-leaves the 3.9 ns output delay of the specification with 0.55 ns in hand at
+The slowest output (``liu_bits[0]``, 4.218 ns at the slow corner) still
+leaves the 3.9 ns output delay of the specification with 0.58 ns in hand at
 8.7 ns. Each spare island holds two two-input NAND and two NOR gates, two
 inverters, a 2:1 multiplexer, a scan flip-flop and its own tie cells, with
 inputs tied and outputs open (specification, section Floorplan). Their

@@ -1,5 +1,5 @@
 power-02: release 2.0, the power patch and its layouts
-=====================================================
+======================================================
 
 Release 2.0 is built afresh in the flow variant ``power`` from the patched
 copy (the two patches of 1.1 and ``eco/power_rtl.patch``). This record
@@ -69,9 +69,15 @@ attempt    what changed                                power      own total    s
            hold on short branches                                              (15 pins, 191 ps), mutants (24 of
                                                                                30, bench since improved), record
                                                                                (no recorded figures)
-4          late gated branches lifted, line tree root      12.90      18.12        29 checks passed; failed clocks (3
-           moved, slow clock drivers sized up (commit                                  pins, 167 ps); own: skew schedule
-           7838960, database 13a1460e, signoff-13)                                     and the tree-stage clock check failed
+4          late gated branches lifted, line tree       12.90      18.12        29 checks passed; failed clocks (3
+           root moved, slow clock drivers sized up                             pins, 167 ps); own: skew schedule
+           (commit 7838960, database 13a1460e,                                 and the tree-stage clock check
+           signoff-13)                                                         failed
+5          buffer beside the line clock mux, loop      12.94      18.15        SIGNOFF PASS, 29 passed (worst
+           filter's gates lifted, V1 capture group                             clock-pin slew 96 ps); every own
+           step, SRAM pads after the slow-driver                               check passed
+           step, slow nets halved (commit 63ecdb7,
+           database 261186cb)
 =========  ==========================================  =========  ===========  ======================================
 
 Attempt 3 met setup by 0.156 ns (func, slow) and hold by 0.080 ns (fast),
@@ -157,7 +163,99 @@ demapper input registers               +0.178 ns           -0.033 ns
 =====================================  ==================  ==================
 
 The two rows that attempt 4 missed came back within 100 ps, and the V1
-capture registers, which sit behind lifted gates, went 24 ps over. The
-trial is not committed, since no sign-off or clean run judged it; it is
-the starting point of the next attempt, together with a slew fix for the
-three pins that does not make them the latest.
+capture registers went 24 ps over. Sign-off's clock check alone, run on the
+trial's database, read 126 ps of worst clock-pin slew at the typical
+corner, with no pin over 150 ps. The trial was not committed; attempt 5
+starts from it.
+
+Attempt 5
+---------
+
+Diagnosis on the trial's database, at the slow corner with the ECO
+stage's extraction:
+
+- The V1 capture registers sit behind the four copies of the fetch gate,
+  each under two levels of ``sg13g2_buf_8``. Two copies hang on one leaf
+  buffer (``sg13g2_buf_4``) whose input wire arrived at 0.25 ns of slew;
+  their 36 registers read +0.16 to +0.23 ns against the core mean. On the
+  flow's estimates after the tree the group read +0.087 ns, 37 ps less
+  than extraction.
+- The latest sinks after the tree (2.757 ns in shift) were the 20
+  registers behind the loop filter's job gate, which the lift step had
+  left alone because the loop filter is a group of the skew schedule.
+  Lifting that gate moves the group's mean (274 registers) by about
+  0.02 ns.
+- Without the line-root move the line tree read 2.974 ns in shift after
+  the tree: the line clock mux (``sg13g2_mux2_2``) drives two buffers, the
+  farther 1,178 um away, at 0.69 ns of slew, and takes 0.51 ns itself.
+
+Changes (commit 63ecdb7, all in ``flow/power/``):
+
+- ``tree_depth.tcl``: a ``sg13g2_buf_16`` beside the line clock mux drives
+  all its loads, so the whole line tree moves by one amount; gates are
+  held only where their registers drive output ports, so the loop filter's
+  gates are lifted like the others; the walk below a gate is one procedure
+  that ``register_delay.tcl`` shares.
+- ``capture_group.tcl`` (new, after the slow-driver step): while the V1
+  capture group lies more than 0.03 ns after the core mean on estimates,
+  the latest of its late gates is lifted, or, where the net above is full,
+  its leaf buffer gets the next size.
+- ``clock_slew.tcl``: where a slow net's driver is already
+  ``sg13g2_buf_16``, the far half of its sinks moves to a copy of the
+  driver on the same input net, so no level is added.
+- ``post_cts.tcl``: the SRAM padding comes after the slow-driver step, as
+  in the trial.
+
+A first build of these changes lifted the wrong gate: none of the late
+copies could move up (the net above each was full), so the step lifted the
+only copy that could, which was already early, three times over. The step
+was changed to touch only gates whose own registers are late, and to size
+the leaf buffer where the lift is not possible. In the rebuilt tree it
+sized two leaf buffers and took the group from +0.092 to +0.011 ns on
+estimates. The slow-driver step's own readings on the nets that it split
+did not fall within the step, which reads estimates before legalization;
+after repair and placement the same nets read 0.04 to 0.11 ns. Whether the
+split or the new tree took the slew from 167 ps (attempt 4) to 96 ps was
+not separated: the trial without the split read 126 ps.
+
+Own checks on the built database (``make power`` in a checkout of
+63ecdb7, then our own scripts):
+
+=======================================  ==================  ==================  ==================
+figure (slow corner)                     attempt 4           attempt 5           limit
+=======================================  ==================  ==================  ==================
+core insertion after the tree,           2.716, 2.757 ns     2.647, 2.688 ns     2.7 ns
+func and shift, estimates
+line insertion after the tree, shift     2.663 ns            2.682 ns            2.7 ns
+core insertion final, func and shift     2.567, 2.605 ns     2.480, 2.518 ns     2.7 ns
+line insertion final, shift              2.340 ns            2.187 ns            2.7 ns
+arrival spread final, core and line      0.451, 0.292 ns     0.325, 0.144 ns     0.8, 0.5 ns
+``v1_capture`` registers                 +0.095 ns           +0.015 ns           within 0.1 ns
+``nco_state``, ``nco_freq`` pins         -0.226 ns           -0.095 ns           within 0.1 ns
+demapper input registers                 +0.178 ns           -0.036 ns           within 0.1 ns
+loop-filter registers                    +0.042 ns           -0.006 ns           within 0.1 ns
+hold buffers                             450, 1.79%          463, 1.84%          8% of cell area
+=======================================  ==================  ==================  ==================
+
+The floorplan, exception, scan-flush and four-state checks passed too.
+A whole run of the sign-off command with ``--record`` in that checkout
+gave SIGNOFF PASS for ``dsync_power`` (29 passed): 12.94 mW on the
+workload (clock 3.57, registers 2.74, logic 1.47, SRAMs 5.16 mW), setup
++0.059 ns (func, slow), hold +0.074 ns (fast), worst clock-pin slew 96 ps
+at the typical corner, IR drop 0.067%, mutants 26 of 30 and 16 of 20,
+coverage 100% of lines and branches. ``make power-count`` gave an own
+total of 18.15 mW (SRAMs 10.37 mW). The database's SHA-1 is 261186cb.
+
+Setup lost 0.27 ns against attempt 4. The worst path runs from
+``u_in_port.u_pop.word[8]`` on the free-running register tree to
+``u_es_writer.group_types[2]`` behind the word gate, which the lift step
+moves up: its capture clock arrives 0.38 ns before the launch clock, and
+the last gate (``sg13g2_nand2_1``) drives 139 fF at 1.28 ns of slew. The
+flow's estimate after the tree gave +0.62 ns on that corner, and the ECO
+stage found no miss at sign-off's parasitics, so nothing repaired it.
+
+The picture ``runs/power-02.png`` shows attempt 5's routed database, with
+the 220 spare cells in red. It was drawn by ``flow/layout_image.py``
+(``make layout-image`` with ``-rd mark_file=`` naming the ``spare_*``
+instances of ``6_final.def``); the placement is that of attempt 4, whose
+picture it replaces.
