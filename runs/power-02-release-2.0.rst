@@ -255,7 +255,7 @@ flow's estimate after the tree gave +0.62 ns on that corner, and the ECO
 stage found no miss at sign-off's parasitics, so nothing repaired it.
 
 The picture ``runs/power-02.png`` shows attempt 5's routed database, with
-the 220 spare cells in red. It was drawn by ``flow/layout_image.py``
-(``make layout-image`` with ``-rd mark_file=`` naming the ``spare_*``
-instances of ``6_final.def``); the placement is that of attempt 4, whose
-picture it replaces.
+the 220 spare cells in red. It was drawn by ``flow/layout_image.py`` under
+``klayout -b``, with the arguments of ``make layout-image`` and
+``-rd mark_file=`` naming the ``spare_*`` instances of ``6_final.def``; the
+placement is that of attempt 4, whose picture it replaces.
