@@ -71,7 +71,7 @@ loop_ram.macro        0.067           0.003        0.003               22.44
 nco_freq.macro        1.849           1.128        1.128                1.64
 nco_state.macro       4.180           2.568        2.568                1.63
 wptr_ram.macro        1.540           0.779        0.779                1.98
-all SRAMs            10.368           5.157        5.157                2.01
+all SRAMs            10.369           5.157        5.157                2.01
 ===============  ==========  ==============  ===========  ==================
 
 Totals
@@ -80,11 +80,11 @@ Totals
 ==================================  ======
 Figure                                  mW
 ==================================  ======
-sign-off's total                    12.903
+sign-off's total                    12.939
 sign-off's macros                    5.157
-standard cells (total less macros)   7.746
-SRAMs counted per access            10.368
-own total                           18.115
+standard cells (total less macros)   7.782
+SRAMs counted per access            10.369
+own total                           18.151
 goal                                23.000
 ==================================  ======
 
@@ -94,14 +94,14 @@ Sign-off's groups
 =============  ======
 Group              mW
 =============  ======
-internal        9.899
-switching       2.997
+internal        9.943
+switching       2.989
 leakage         0.007
-clock           3.551
-sequential      2.746
-combinational   1.449
+clock           3.570
+sequential      2.745
+combinational   1.467
 macro           5.157
-total          12.903
+total          12.939
 =============  ======
 
 Sign-off's cells by unit
@@ -110,13 +110,13 @@ Sign-off's cells by unit
 =============================================  =====  ======
 Unit                                           Cells      mW
 =============================================  =====  ======
-clock tree (buffers, gates, muxes)              1365   3.490
+clock tree (buffers, gates, muxes)              1352   3.440
 nco_state.macro                                    1   2.568
-u_out_calendar                                   779   1.846
+u_out_calendar                                   779   1.845
 nco_freq.macro                                     1   1.128
-repair buffers                                  3428   0.900
+repair buffers                                  3429   0.900
 wptr_ram.macro                                     1   0.779
-synthesized cells without a hierarchical name   8909   0.445
+synthesized cells without a hierarchical name   8909   0.450
 u_in_port                                       2619   0.403
 es_bank1.macro                                     1   0.175
 u_loop_filter                                    274   0.172
@@ -124,16 +124,16 @@ es_bank2.macro                                     1   0.170
 es_bank0.macro                                     1   0.170
 es_bank3.macro                                     1   0.165
 u_fill_monitor                                   316   0.157
+other                                            302   0.154
 u_es_writer                                      104   0.145
-other                                            271   0.079
-hold buffers                                     450   0.059
-port buffers                                      53   0.026
+hold buffers                                     463   0.070
+port buffers                                      53   0.024
 u_core_reset                                       3   0.010
 u_core_line_reset_sync                             2   0.010
 loop_ram.macro                                     1   0.003
 u_line_reset_sync                                  4   0.002
 u_line_core_reset_sync                             4   0.002
 tie cells of the SRAM wrappers                  1399   0.000
-fill, tap and antenna cells                    21614   0.000
-all                                            41602  12.903
+fill, tap and antenna cells                    21580   0.000
+all                                            41600  12.939
 =============================================  =====  ======

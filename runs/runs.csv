@@ -44,3 +44,6 @@ power-02b,e39294f,final,0.156,0.000,0.080,0,0,417250,,"working files of e39294f 
 signoff-13,7838960,final,0.333,0.000,0.079,0,0,413736,,"make signoff SIGNOFF_FLAGS=--release from a clean clone: 1.0 and 1.1 rebuilt byte for byte, SIGNOFF PASS dsync and dsync_clear_alarms; 2.0 database 13a1460e, 12.90 mW, own total 18.12 mW; 2.0 failed the skew schedule, the clock check after the tree, the floorplan step (spare clocks, fixed in 7fc969b) and sign-off on clocks (3 pins, 167 ps) and record (no rows yet); 25 passed, 4 failed in 124 minutes"
 ci-07,7fc969b,global placement,,,,,,,,".ci/run on a fresh clone with an empty HOME beside a make signoff: 7 passed, 0 failed in 18.2 minutes"
 ci-08,f041905,global placement,,,,,,,,".ci/run on a fresh clone with an empty HOME: 7 passed, 0 failed in 14.7 minutes, with the 2.0 bench"
+power-02c,63ecdb7,final,0.059,0.000,0.074,0,0,414505,,"attempt 5 of 2.0 in a separate checkout: buffer beside the line clock mux, loop filter's gates lifted, V1 capture step, SRAM pads after the slow-driver step, slow nets halved; 12.94 mW, own total 18.15 mW; whole sign-off run with --record SIGNOFF PASS dsync_power, 29 passed; every own check passed"
+ci-09,1df7a01,global placement,,,,,,,,".ci/run on a fresh clone with an empty HOME beside a make signoff: 7 passed, 0 failed in 16.4 minutes"
+signoff-14,d13c6aa,final,0.059,0.000,0.074,0,0,414505,,"make signoff SIGNOFF_FLAGS=--release from a clean clone: 1.0 and 1.1 rebuilt byte for byte, 2.0 database 261186cb; SIGNOFF PASS dsync, dsync_clear_alarms and dsync_power, every own check and the power count passed; 142 minutes"

@@ -21,40 +21,38 @@ and adds spare-cell islands for a later metal-only change.
 
 ![routed layout of release 2.0, spare islands in red](runs/power-02.png)
 
-Releases 1.0 and 1.1 are signed off. Release 2.0 is not signed off yet.
-One clean `make signoff SIGNOFF_FLAGS=--release` of commit 7838960
-(signoff-13, `runs/signoff-13.rst`) rebuilt the 1.0 and 1.1 databases
-byte for byte (SHA-1 856b132c and ef0d94fb) and gave SIGNOFF PASS for
-`dsync` and `dsync_clear_alarms` with all our own checks passing. It then
-built 2.0 from synthesis; the state of 2.0 is in the section Release 2.0
-below. Its power, 12.90 mW by sign-off and 18.12 mW in our own count with
-the SRAMs counted per access, meets the 23.0 mW goal in both counts.
+Releases 1.0, 1.1 and 2.0 are signed off. One clean
+`make signoff SIGNOFF_FLAGS=--release` of commit d13c6aa (signoff-14,
+`runs/signoff-14.rst`) rebuilt the 1.0 and 1.1 databases byte for byte
+(SHA-1 856b132c and ef0d94fb), built 2.0 from synthesis (SHA-1 261186cb),
+and gave SIGNOFF PASS for `dsync`, `dsync_clear_alarms` and `dsync_power`
+with all our own checks passing. The power of 2.0, 12.94 mW by sign-off
+and 18.15 mW in our own count with the SRAMs counted per access, meets the
+23.0 mW goal in both counts.
 
 ## Targets and results
 
-Figures of release 2.0 are from its database of signoff-13 (commit
-7838960, SHA-1 13a1460e), with sign-off's figures from a whole run of the
-command on that same database in the working tree (it recorded them);
-those of 1.1 are from signoff-12 (commit 9076aab, SHA-1 ef0d94fb) and
-those of 1.0 from signoff-10 (commit 992e05b), whose databases signoff-13
-rebuilt unchanged. Our own scripts give the figures that the command does
-not measure. Misses are in bold.
+Figures of release 2.0 are from signoff-14 (commit d13c6aa, SHA-1
+261186cb); those of 1.1 are from signoff-12 (commit 9076aab, SHA-1
+ef0d94fb) and those of 1.0 from signoff-10 (commit 992e05b), whose
+databases signoff-13 and signoff-14 rebuilt unchanged. Our own scripts give
+the figures that the command does not measure.
 
 | target | specification | release 2.0 | release 1.1 | release 1.0 | source |
 |---|---|---|---|---|---|
-| power on the workload, typical corner | 23.0 mW at most (2.0) | 12.90 mW | 26.6 mW | 26.5 mW | signoff |
-| own total: SRAMs per access and sign-off's cells | 23.0 mW at most (2.0) | 18.12 mW (SRAMs 10.37) | 30.06 mW |  | `make power-count` |
+| power on the workload, typical corner | 23.0 mW at most (2.0) | 12.94 mW | 26.6 mW | 26.5 mW | signoff |
+| own total: SRAMs per access and sign-off's cells | 23.0 mW at most (2.0) | 18.15 mW (SRAMs 10.37) | 30.06 mW |  | `make power-count` |
 | slew, capacitance, fanout (slow corner) | Liberty's limits | met | met; worst 278.1 fF | met; worst 278.1 fF | signoff |
-| clock-pin slew, typical corner | 150 ps at most | **167.2 ps, 3 pins over** | met | met | signoff |
-| clk_core setup, slow corner, extracted, func | 8.70 ns, slack 0 or more | +0.333 ns | +0.403 ns | +0.384 ns | signoff |
-| setup, slow corner, shift | slack 0 or more | +16.769 ns | +17.054 ns | +17.039 ns | signoff |
-| hold, fast corner, func and shift | 0 or more | +0.079 ns | +0.066 ns | +0.059 ns | signoff |
-| insertion delay, clk_core and clk_line, slow, final | 2.7 ns at most | 2.567 and 1.598 ns (func), 2.605 and 2.340 ns (shift) | 2.355 and 1.384 ns (func), 2.392 and 2.131 ns (shift) | 2.347 and 1.381 ns (func), 2.385 and 2.138 ns (shift) | `make check-clocks-final` |
-| insertion delay after the tree, estimated | 2.7 ns at most | **2.716 ns (func), 2.757 ns (shift)** | met | met | `make check-clocks-cts` |
-| arrival spread, clk_core and clk_line, slow | 0.8 ns and 0.5 ns at most | 0.451 and 0.292 ns | 0.341 and 0.143 ns | 0.339 and 0.141 ns | `make check-clocks-final` |
-| skew schedule, planned against measured | within 100 ps | **`nco_state`, `nco_freq` -0.226 ns; demapper input registers +0.178 ns** | largest +0.082 ns | largest -0.091 ns | `runs/skew_schedule.rst` |
-| hold-buffer area, fast corner | under 8% of cell area | 450 buffers, 1.79% | 434 buffers, 1.69% | 434 buffers, 1.71% | `runs/hold_buffers.rst` |
-| static IR drop, worst rail | 3% at most | 0.064% | 0.064% | 0.064% | signoff |
+| clock-pin slew, typical corner | 150 ps at most | 96.1 ps | met | met | signoff |
+| clk_core setup, slow corner, extracted, func | 8.70 ns, slack 0 or more | +0.059 ns | +0.403 ns | +0.384 ns | signoff |
+| setup, slow corner, shift | slack 0 or more | +16.588 ns | +17.054 ns | +17.039 ns | signoff |
+| hold, fast corner, func and shift | 0 or more | +0.074 ns | +0.066 ns | +0.059 ns | signoff |
+| insertion delay, clk_core and clk_line, slow, final | 2.7 ns at most | 2.480 and 1.449 ns (func), 2.518 and 2.187 ns (shift) | 2.355 and 1.384 ns (func), 2.392 and 2.131 ns (shift) | 2.347 and 1.381 ns (func), 2.385 and 2.138 ns (shift) | `make check-clocks-final` |
+| insertion delay after the tree, estimated | 2.7 ns at most | 2.647 ns (func), 2.688 ns (shift) | met | met | `make check-clocks-cts` |
+| arrival spread, clk_core and clk_line, slow | 0.8 ns and 0.5 ns at most | 0.325 and 0.144 ns | 0.341 and 0.143 ns | 0.339 and 0.141 ns | `make check-clocks-final` |
+| skew schedule, planned against measured | within 100 ps | largest -0.095 ns | largest +0.082 ns | largest -0.091 ns | `runs/skew_schedule.rst` |
+| hold-buffer area, fast corner | under 8% of cell area | 463 buffers, 1.84% | 434 buffers, 1.69% | 434 buffers, 1.71% | `runs/hold_buffers.rst` |
+| static IR drop, worst rail | 3% at most | 0.067% | 0.064% | 0.064% | signoff |
 | starting utilization (cells over core less SRAMs) | 52% | 51.3% (4,314 um2 under the ceiling) | as 1.0 | 51.3% | `make check-floorplan` |
 | die area, 4:1 | 1,465,000 um2 at most | 2,419.20 x 604.80 um, 1,463,132 um2, pins and outline of 1.1 | 1,463,132 um2 | 1,463,132 um2 | signoff |
 | calendar service, longest visit interval | 128 cycles at most | 128 | 128 | 128 | bench `workload` |
@@ -79,45 +77,38 @@ each release, gate-level simulation on both netlists), constraints for both
 modes with a reason for each exception, the floorplan at the 52% outline,
 the flow to GDS, the timing ECO on the routed database, releases 1.0 and
 1.1 with their sign-off and views, the scan flush and four-state checks,
-and CI. For 2.0: the power goal in both counts, the power patch with its
-bench (1.1's bench with the new checks passes on it, and 26 of 30 and 16 of
-20 mutants of the changed modules are caught), pins and outline held to
-1.1, the spare islands, the starting area, and sign-off's checks but one.
-
-Open for release 2.0, each listed in `tb/pending` with its figure:
-
-- Three clock pins reach 167.2 ps of slew at the typical corner, against
-  150 ps (`u_out_calendar.visit_fill[9]` and two neighbours). They are
-  free-running registers on a leaf net behind a leaf pad whose driver is
-  already `sg13g2_buf_16`. A buffer at the centre of those sinks cleared
-  them at the tree stage, but made them the latest sinks on the core tree
-  (`runs/power-02-release-2.0.rst`).
-- The skew schedule: `nco_state` and `nco_freq` clock pins sit 0.226 ns
-  before the core mean, because the clock-slew step runs after the SRAM
-  padding and sized up the pads of those pins; the demapper input
-  registers sit 0.178 ns after the line mean, because the line tree's first
-  buffer was moved to the line clock mux. A trial with the SRAM padding
-  after the slew step and without the line-root move is recorded in
-  `runs/power-02-release-2.0.rst`.
-- The clock check after the tree reads 2.716 ns (func) and 2.757 ns
-  (shift) of core insertion on placement estimates. The routed database
-  meets 2.7 ns with extraction (2.567 and 2.605 ns).
-- The record check of `dsync_power` had no figures to compare in the clean
-  run; they were recorded afterwards from the same database.
+and CI. Release 2.0 is closed too: the power goal in both counts, the power
+patch with its bench (1.1's bench with the new checks passes on it, and 27
+of 30 and 16 of 20 mutants of the changed modules are caught), pins and
+outline held to 1.1, the spare islands, the starting area, the clock tree
+with its own checks, and every sign-off check. `tb/pending` is empty.
 
 Open and weak, kept from earlier releases or found here:
 
+- Release 2.0 meets setup in func at the slow corner by 0.059 ns, against
+  0.333 ns in attempt 4. The worst path ends behind a clock gate that the
+  tree steps move up, so its capture clock arrives 0.38 ns before its
+  launch clock, and its last gate drives 139 fF at 1.28 ns of slew. The
+  flow's estimate after the tree read +0.62 ns there, so nothing repaired
+  it (`runs/power-02-release-2.0.rst`).
+- The V1 capture step of the 2.0 tree aims at 0.03 ns on the flow's
+  estimates and relies on extraction reading that group about 0.04 ns
+  later, as it did on one trial. On the release it reads +0.015 ns.
 - Sizing recovery after closure (`make power-recover`,
   `flow/power/recover.tcl`) works on a routed 2.0 database, where it saved
   0.12 mW and 5,835 um2 with every check at sign-off's parasitics clean
   after the reroute, but it is not yet a stage of the 2.0 chain.
 - Mutants of 2.0 that survive: 8 and 27 (probably equivalent: a captured
   word never reset but loaded before use, and a clock gate opened during
-  reset), 19 (bit 3 of the captured NCO phase: the loop filter absorbs the
-  rate error, so no bit count at the ports shows it within a short run)
-  and 29 (a stale seed flag on an idle entry, which no port sequence found
-  so far shows). Mutant 28 is caught by a re-seed of slot 38, which was
-  picked knowing where the mutant lies.
+  reset) and 29 (a stale seed flag on an idle entry). A seed, idle and
+  seed sequence around the idle visit fails on a copy of 29 made by hand
+  in the RTL at offsets -5 and -4, but not on sign-off's mutant, and why
+  was not found. That sequence and the re-seed of slot 38 that catches
+  mutant 28 were both written knowing where the mutant lies. Mutant 19
+  (bit 3 of the captured NCO phase) is caught by a check of every beat of
+  a newly seeded tributary against the nominal word, whose window assumes
+  that a frame's loop-filter sweep ends within 2,000 cycles of the frame's
+  start.
 - In zero-delay simulation a clear always takes effect at the fifth edge,
   so the sixth-edge outcome of a push inside the synchronizer's setup
   window is never exercised; the bench accepts either.
@@ -133,16 +124,16 @@ Open and weak, kept from earlier releases or found here:
 
 ## Release 2.0
 
-Release 2.0 is not signed off. Its candidate is commit 7838960, whose
-clean `make signoff` (signoff-13) built the 2.0 database with the SHA-1
-13a1460e. It keeps the function of 1.1 and lowers the power on the
-workload, as the specification's section Power describes:
+Release 2.0 is commit d13c6aa, signed off in signoff-14, whose clean
+`make signoff` built its database (SHA-1 261186cb) from synthesis. It
+keeps the function of 1.1 and lowers the power on the workload, as the
+specification's section Power describes:
 
 | measure | own count | sign-off | area |
 |---|---|---|---|
 | SRAM lookup reads only on visits whose words are used, with the idle-slot status exception (`eco/power_rtl.patch`) | SRAMs 13.30 to 10.37 mW | macro 9.85 to 5.16 mW | in the patch's -1,755 um2 |
 | 32 clock gates of the existing kind on 1,416 registers that hold their value (`eco/power_rtl.patch`) | as sign-off | sequential 8.18 to 2.75 mW | in the patch's -1,755 um2 |
-| tree built for power: `sg13g2_buf_4` leaves, `sg13g2_buf_8` levels 300 um apart, no dummy loads, wide gates split, late gates lifted (`flow/power/`) | as sign-off | clock 6.97 to 3.55 mW | tree 17,100 um2 against 31,800 (estimate on 1.0's placement) |
+| tree built for power: `sg13g2_buf_4` leaves, `sg13g2_buf_8` levels 300 um apart, no dummy loads, wide gates split, late gates lifted, a buffer beside the line clock mux (`flow/power/`) | as sign-off | clock 6.97 to 3.57 mW | tree 17,100 um2 against 31,800 (estimate on 1.0's placement) |
 | sizing recovery after closure (`make power-recover`, not in the chain yet) | as sign-off | -0.12 mW on an earlier 2.0 database | -5,835 um2 |
 
 The own count credits the read enables with 2.93 mW, where the timer gives
@@ -158,28 +149,38 @@ its settings and hooks live in `flow/power/` and `mk/power.mk`, so 1.0 and
 locked limits and the power goal, with a frozen table on the 1.1 database
 (ports, pins, pin order, outline).
 
-A whole run of the sign-off command on the database 13a1460e, in the
-working tree with `--record`, ended
+The tree took five attempts (`runs/power-02-release-2.0.rst`). The
+fourth, commit 7838960 judged in signoff-13, missed sign-off's clock-pin
+slew on 3 pins (167 ps against 150 ps), two rows of the skew schedule and
+the tree-stage clock check. The fifth puts a strong buffer beside the line
+clock mux in place of moving the line tree's first buffers, lifts the loop
+filter's gates like the others, holds the V1 capture registers at the core
+mean with a step of their own, pads the SRAMs after the slow-driver step,
+and halves slow clock nets onto a copy of their driver. The clean run
+ended
 
 ```
-SIGNOFF FAIL dsync_power (not signed off): 29 passed; failed: clocks; not applicable: rebuilt, levels, faults, record
+SIGNOFF PASS dsync_power: 31 passed; not applicable: rebuilt, levels, faults
 ```
 
-where clocks failed on 3 clock pins over 150 ps at the typical corner. The
-sign-off step of signoff-13 itself failed on the same check and on the
-record check, which had no recorded figures to compare in the clean clone
-(they are recorded now). In signoff-13 our own checks of 2.0 gave: views, final clock check, hold
-buffers, exceptions, scan flush and four-state check passed; the skew
-schedule failed; the clock check after the tree failed on estimates; the
-floorplan check failed on the spare flip-flops' tied clocks, which the
-constraint check then took for unclocked registers (fixed in 7fc969b, and
-the floorplan check passed on the same database afterwards). The own SRAM
-count on that database is in `runs/power-03-count-2.0.rst`.
+and our own checks of 2.0 (floorplan, clocks after the tree and final,
+skew schedule, hold buffers, exceptions, scan flush, four-state run and
+the power count) passed (`runs/signoff-14.rst`). The own SRAM count is in
+`runs/power-03-count-2.0.rst`.
+
+Commit 12755d3 adds two checks to the test patch of 1.1 and 2.0: every
+beat of a newly seeded tributary is held to the bit count of its nominal
+word until its frequency can move, which catches mutant 19 of 2.0, and the
+seed run seeds, idles and seeds six running T1 slots around their idle
+visits. Run in a separate checkout, sign-off's mutant check gave 27 of 30
+and 16 of 20 on 2.0 and 30 of 30 on 1.1, with every run passing on both
+copies. Its clean `make signoff` (signoff-15) had not ended when this was
+written.
 
 ## Release 1.1
 
 Release 1.1 is commit 9076aab, signed off in signoff-12 and rebuilt byte
-for byte and signed off again in signoff-13. It makes opcode 3 clear a slot's
+for byte and signed off again in signoff-13 and signoff-14. It makes opcode 3 clear a slot's
 alarms (interface specification, section Configuration packets). The
 change was made as an ECO on the routed database of release 1.0, with the
 RTL and test changes as patches in `eco/` that `make` applies to a copy
@@ -274,8 +275,8 @@ SIGNOFF PASS dsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 `make` still builds this database from the committed files: `make gds`
 builds it alone, and `make signoff` builds and judges it before the ECO.
-signoff-11 and signoff-12 rebuilt it from commits 5250418 and 9076aab with
-the same SHA-1.
+signoff-11, signoff-12, signoff-13 and signoff-14 rebuilt it from commits
+5250418, 9076aab, 7838960 and d13c6aa with the same SHA-1.
 
 ## Using it
 
