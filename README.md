@@ -78,8 +78,9 @@ modes with a reason for each exception, the floorplan at the 52% outline,
 the flow to GDS, the timing ECO on the routed database, releases 1.0 and
 1.1 with their sign-off and views, the scan flush and four-state checks,
 and CI. Release 2.0 is closed too: the power goal in both counts, the power
-patch with its bench (1.1's bench with the new checks passes on it, and 27
-of 30 and 16 of 20 mutants of the changed modules are caught), pins and
+patch with its bench (1.1's bench with the new checks passes on it, and
+sign-off catches 26 of 30 and 16 of 20 mutants of the changed modules in
+signoff-14, 27 of 30 with the checks of commit 12755d3), pins and
 outline held to 1.1, the spare islands, the starting area, the clock tree
 with its own checks, and every sign-off check. `tb/pending` is empty.
 
