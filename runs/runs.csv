@@ -47,3 +47,4 @@ ci-08,f041905,global placement,,,,,,,,".ci/run on a fresh clone with an empty HO
 power-02c,63ecdb7,final,0.059,0.000,0.074,0,0,414505,,"attempt 5 of 2.0 in a separate checkout: buffer beside the line clock mux, loop filter's gates lifted, V1 capture step, SRAM pads after the slow-driver step, slow nets halved; 12.94 mW, own total 18.15 mW; whole sign-off run with --record SIGNOFF PASS dsync_power, 29 passed; every own check passed"
 ci-09,1df7a01,global placement,,,,,,,,".ci/run on a fresh clone with an empty HOME beside a make signoff: 7 passed, 0 failed in 16.4 minutes"
 signoff-14,d13c6aa,final,0.059,0.000,0.074,0,0,414505,,"make signoff SIGNOFF_FLAGS=--release from a clean clone: 1.0 and 1.1 rebuilt byte for byte, 2.0 database 261186cb; SIGNOFF PASS dsync, dsync_clear_alarms and dsync_power, every own check and the power count passed; 142 minutes"
+signoff-15,12755d3,final,0.059,0.000,0.074,0,0,414505,,"make signoff SIGNOFF_FLAGS=--release from a clean clone with the extended test patch: databases as in signoff-14; SIGNOFF PASS dsync, dsync_clear_alarms and dsync_power (mutants of 2.0 27 of 30), every own check and the power count passed; 131 minutes"

@@ -21,9 +21,9 @@ and adds spare-cell islands for a later metal-only change.
 
 ![routed layout of release 2.0, spare islands in red](runs/power-02.png)
 
-Releases 1.0, 1.1 and 2.0 are signed off. One clean
-`make signoff SIGNOFF_FLAGS=--release` of commit d13c6aa (signoff-14,
-`runs/signoff-14.rst`) rebuilt the 1.0 and 1.1 databases byte for byte
+Releases 1.0, 1.1 and 2.0 are signed off. Release 2.0 is commit 12755d3.
+Its clean `make signoff SIGNOFF_FLAGS=--release` (signoff-15,
+`runs/signoff-15.rst`) rebuilt the 1.0 and 1.1 databases byte for byte
 (SHA-1 856b132c and ef0d94fb), built 2.0 from synthesis (SHA-1 261186cb),
 and gave SIGNOFF PASS for `dsync`, `dsync_clear_alarms` and `dsync_power`
 with all our own checks passing. The power of 2.0, 12.94 mW by sign-off
@@ -32,10 +32,10 @@ and 18.15 mW in our own count with the SRAMs counted per access, meets the
 
 ## Targets and results
 
-Figures of release 2.0 are from signoff-14 (commit d13c6aa, SHA-1
+Figures of release 2.0 are from signoff-15 (commit 12755d3, SHA-1
 261186cb); those of 1.1 are from signoff-12 (commit 9076aab, SHA-1
 ef0d94fb) and those of 1.0 from signoff-10 (commit 992e05b), whose
-databases signoff-13 and signoff-14 rebuilt unchanged. Our own scripts give
+databases signoff-13 to signoff-15 rebuilt unchanged. Our own scripts give
 the figures that the command does not measure.
 
 | target | specification | release 2.0 | release 1.1 | release 1.0 | source |
@@ -79,8 +79,7 @@ the flow to GDS, the timing ECO on the routed database, releases 1.0 and
 1.1 with their sign-off and views, the scan flush and four-state checks,
 and CI. Release 2.0 is closed too: the power goal in both counts, the power
 patch with its bench (1.1's bench with the new checks passes on it, and
-sign-off catches 26 of 30 and 16 of 20 mutants of the changed modules in
-signoff-14, 27 of 30 with the checks of commit 12755d3), pins and
+sign-off catches 27 of 30 and 16 of 20 mutants of the changed modules), pins and
 outline held to 1.1, the spare islands, the starting area, the clock tree
 with its own checks, and every sign-off check. `tb/pending` is empty.
 
@@ -125,7 +124,7 @@ Open and weak, kept from earlier releases or found here:
 
 ## Release 2.0
 
-Release 2.0 is commit d13c6aa, signed off in signoff-14, whose clean
+Release 2.0 is commit 12755d3, signed off in signoff-15, whose clean
 `make signoff` built its database (SHA-1 261186cb) from synthesis. It
 keeps the function of 1.1 and lowers the power on the workload, as the
 specification's section Power describes:
@@ -157,32 +156,28 @@ the tree-stage clock check. The fifth puts a strong buffer beside the line
 clock mux in place of moving the line tree's first buffers, lifts the loop
 filter's gates like the others, holds the V1 capture registers at the core
 mean with a step of their own, pads the SRAMs after the slow-driver step,
-and halves slow clock nets onto a copy of their driver. The clean run
-ended
+and halves slow clock nets onto a copy of their driver. Its commit d13c6aa
+passed a clean `make signoff` (signoff-14, `runs/signoff-14.rst`). Commit
+12755d3 then added two checks to the test patch of 1.1 and 2.0: every beat
+of a newly seeded tributary is held to the bit count of its nominal word
+until its frequency can move, which catches mutant 19 of 2.0, and the seed
+run seeds, idles and seeds six running T1 slots around their idle visits.
+Its clean run, signoff-15, built the same three databases and ended
 
 ```
 SIGNOFF PASS dsync_power: 31 passed; not applicable: rebuilt, levels, faults
 ```
 
-and our own checks of 2.0 (floorplan, clocks after the tree and final,
+with our own checks of 2.0 (floorplan, clocks after the tree and final,
 skew schedule, hold buffers, exceptions, scan flush, four-state run and
-the power count) passed (`runs/signoff-14.rst`). The own SRAM count is in
+the power count) passing. The own SRAM count is in
 `runs/power-03-count-2.0.rst`.
-
-Commit 12755d3 adds two checks to the test patch of 1.1 and 2.0: every
-beat of a newly seeded tributary is held to the bit count of its nominal
-word until its frequency can move, which catches mutant 19 of 2.0, and the
-seed run seeds, idles and seeds six running T1 slots around their idle
-visits. Run in a separate checkout, sign-off's mutant check gave 27 of 30
-and 16 of 20 on 2.0 and 30 of 30 on 1.1, with every run passing on both
-copies. Its clean `make signoff` (signoff-15) had not ended when this was
-written.
 
 ## Release 1.1
 
 Release 1.1 is commit 9076aab, signed off in signoff-12 and rebuilt byte
-for byte and signed off again in signoff-13 and signoff-14. It makes opcode 3 clear a slot's
-alarms (interface specification, section Configuration packets). The
+for byte and signed off again in signoff-13 to signoff-15. It makes opcode
+3 clear a slot's alarms (interface specification, section Configuration packets). The
 change was made as an ECO on the routed database of release 1.0, with the
 RTL and test changes as patches in `eco/` that `make` applies to a copy
 under `build/release/`; `rtl/`, `tb/` and `model/` stay as released.
@@ -276,8 +271,8 @@ SIGNOFF PASS dsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 `make` still builds this database from the committed files: `make gds`
 builds it alone, and `make signoff` builds and judges it before the ECO.
-signoff-11, signoff-12, signoff-13 and signoff-14 rebuilt it from commits
-5250418, 9076aab, 7838960 and d13c6aa with the same SHA-1.
+signoff-11 to signoff-15 rebuilt it from commits 5250418, 9076aab,
+7838960, d13c6aa and 12755d3 with the same SHA-1.
 
 ## Using it
 
