@@ -48,3 +48,4 @@ power-02c,63ecdb7,final,0.059,0.000,0.074,0,0,414505,,"attempt 5 of 2.0 in a sep
 ci-09,1df7a01,global placement,,,,,,,,".ci/run on a fresh clone with an empty HOME beside a make signoff: 7 passed, 0 failed in 16.4 minutes"
 signoff-14,d13c6aa,final,0.059,0.000,0.074,0,0,414505,,"make signoff SIGNOFF_FLAGS=--release from a clean clone: 1.0 and 1.1 rebuilt byte for byte, 2.0 database 261186cb; SIGNOFF PASS dsync, dsync_clear_alarms and dsync_power, every own check and the power count passed; 142 minutes"
 signoff-15,12755d3,final,0.059,0.000,0.074,0,0,414505,,"make signoff SIGNOFF_FLAGS=--release from a clean clone with the extended test patch: databases as in signoff-14; SIGNOFF PASS dsync, dsync_clear_alarms and dsync_power (mutants of 2.0 27 of 30), every own check and the power count passed; 131 minutes"
+ci-10,d552a0d,global placement,,,,,,,,".ci/run on a fresh clone with an empty HOME, with the extended test patch: 7 passed, 0 failed in 14.3 minutes"
