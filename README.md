@@ -132,7 +132,7 @@ specification's section Power describes:
 | measure | own count | sign-off | area |
 |---|---|---|---|
 | SRAM lookup reads only on visits whose words are used, with the idle-slot status exception (`eco/power_rtl.patch`) | SRAMs 13.30 to 10.37 mW | macro 9.85 to 5.16 mW | in the patch's -1,755 um2 |
-| 32 clock gates of the existing kind on 1,416 registers that hold their value (`eco/power_rtl.patch`) | as sign-off | sequential 8.18 to 2.75 mW | in the patch's -1,755 um2 |
+| 32 clock gates of the existing kind on 1,416 registers that hold their value (`eco/power_rtl.patch`) | as sign-off | sequential 8.18 to 2.74 mW | in the patch's -1,755 um2 |
 | tree built for power: `sg13g2_buf_4` leaves, `sg13g2_buf_8` levels 300 um apart, no dummy loads, wide gates split, late gates lifted, a buffer beside the line clock mux (`flow/power/`) | as sign-off | clock 6.97 to 3.57 mW | tree 17,100 um2 against 31,800 (estimate on 1.0's placement) |
 | sizing recovery after closure (`make power-recover`, not in the chain yet) | as sign-off | -0.12 mW on an earlier 2.0 database | -5,835 um2 |
 
