@@ -1,0 +1,93 @@
+# Release 2.1: the clear also clears the FIFO overflow alarm, as a
+# metal-only ECO on the routed 2.0 database
+#
+# The patches of 2.0 and those of 2.1 are applied to a copy under
+# build/release/fifo_clear. Its synthesis, with the settings of 2.0, is the
+# netlist that equivalence holds the layout to. The layout itself is 2.0's
+# final database with spare cells reconnected in metal.
+
+FIFO_CLEAR_VARIANT := fifo_clear
+FIFO_CLEAR_PATCHES := $(POWER_PATCHES) eco/fifo_clear_rtl.patch $(wildcard eco/fifo_clear_tb.patch)
+FIFO_CLEAR_SOURCE := $(CURDIR)/build/release/$(FIFO_CLEAR_VARIANT)
+FIFO_CLEAR_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/dsync/$(FIFO_CLEAR_VARIANT)
+FIFO_CLEAR_REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/dsync/$(FIFO_CLEAR_VARIANT)
+FIFO_CLEAR_STAMPS := $(FLOW_BUILD)/stamps/$(FIFO_CLEAR_VARIANT)
+FIFO_CLEAR_DIR := $(FLOW_BUILD)/eco/$(FIFO_CLEAR_VARIANT)
+FIFO_CLEAR_RTL = $(addprefix $(FIFO_CLEAR_SOURCE)/rtl/,$(notdir $(RTL_FILES)))
+
+FIFO_CLEAR_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(FIFO_CLEAR_VARIANT) RTL_FILES="$(FIFO_CLEAR_RTL)" \
+	FLOW_CONFIG=$(POWER_CONFIG) SIGNOFF_CONFIG=signoff/dsync_$(FIFO_CLEAR_VARIANT).toml \
+	XCHECK_RTL="$(FIFO_CLEAR_RTL)" VERIFY_BUILD=$(CURDIR)/build/verif/$(FIFO_CLEAR_VARIANT)
+
+# Patched copy of the released sources
+$(FIFO_CLEAR_STAMPS)/source: FORCE
+	$(call stamp,$(FIFO_CLEAR_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/*.sv model/*.sv)))
+
+$(FIFO_CLEAR_SOURCE)/applied: $(FIFO_CLEAR_STAMPS)/source
+	rm -rf $(FIFO_CLEAR_SOURCE)
+	mkdir -p $(FIFO_CLEAR_SOURCE)
+	cp -r rtl tb model $(FIFO_CLEAR_SOURCE)/
+	for patch in $(FIFO_CLEAR_PATCHES); do \
+	  patch -p1 -s -d $(FIFO_CLEAR_SOURCE) < $$patch || exit 1; \
+	done
+	test -z "$$(find $(FIFO_CLEAR_SOURCE) -name '*.rej' -o -name '*.orig')"
+	touch $@
+
+# Synthesis of the patched RTL with the settings of 2.0. Inside a make of
+# the variant, the stamp is the Makefile's own, with these inputs.
+ifeq ($(FLOW_VARIANT),$(FIFO_CLEAR_VARIANT))
+SYNTH_INPUTS += flow/power/config.mk
+$(FLOW_STAMPS)/synth: $(FIFO_CLEAR_SOURCE)/applied
+else
+$(FIFO_CLEAR_STAMPS)/synth: $(FIFO_CLEAR_SOURCE)/applied FORCE
+	$(call stamp,$(FIFO_CLEAR_RTL) flow/config.mk flow/synth.mk flow/power/config.mk constraints/flow.sdc constraints/func.sdc)
+endif
+
+$(FIFO_CLEAR_RESULTS)/1_2_yosys.v: $(FIFO_CLEAR_STAMPS)/synth
+	$(ORFS) FLOW_VARIANT=$(FIFO_CLEAR_VARIANT) DESIGN_CONFIG=$(POWER_CONFIG) VERILOG_FILES="$(FIFO_CLEAR_RTL)" \
+		do-yosys-canonicalize do-yosys
+
+.PHONY: fifo-clear-source fifo-clear-synth fifo-clear-bench
+fifo-clear-source: $(FIFO_CLEAR_SOURCE)/applied
+fifo-clear-synth: $(FIFO_CLEAR_RESULTS)/1_2_yosys.v
+
+fifo-clear-bench: $(FIFO_CLEAR_SOURCE)/applied
+	signoff run signoff/dsync_$(FIFO_CLEAR_VARIANT).toml --only lock,design,bench --out $(SIGNOFF_BUILD)/fifo-clear-bench
+
+# The metal-only ECO on the final database of 2.0, written as the variant's
+# filled database, from which the stock final-report and GDS stages run.
+# The start database is followed by its hash, so that a make of this
+# variant never rebuilds 2.0 with this variant's settings.
+# The new wires stay on Metal2 and Metal3, and the spare flip-flops take
+# their clock, reset and scan enable from nets without wires above Metal3
+# where there is a choice (runs/eco-04-fifo-clear.rst gives the attempts).
+FIFO_CLEAR_TOP_LAYER := Metal3
+FIFO_CLEAR_HOLD_UPPER := 1
+
+$(FIFO_CLEAR_STAMPS)/metal_eco: FORCE
+	$(call stamp,$(POWER_RESULTS)/6_final.odb $(POWER_RESULTS)/6_final.def mk/fifo_clear.mk flow/fifo_clear/eco.tcl \
+		flow/fastroute.tcl flow/global_route_layers.tcl flow/corner_slack.tcl flow/parasitics.tcl constraints/flow.sdc)
+
+$(FIFO_CLEAR_RESULTS)/6_1_fill.odb: $(FIFO_CLEAR_STAMPS)/metal_eco
+	mkdir -p $(FIFO_CLEAR_DIR)
+	ECO_START=$(POWER_RESULTS)/6_final.odb ECO_START_DEF=$(POWER_RESULTS)/6_final.def ECO_DIR=$(FIFO_CLEAR_DIR) \
+		ECO_TOP_LAYER=$(FIFO_CLEAR_TOP_LAYER) ECO_HOLD_UPPER=$(FIFO_CLEAR_HOLD_UPPER) \
+		$(ORFS) FLOW_VARIANT=$(FIFO_CLEAR_VARIANT) DESIGN_CONFIG=$(POWER_CONFIG) run \
+		RUN_SCRIPT=$(CURDIR)/flow/fifo_clear/eco.tcl RUN_LOG_NAME_STEM=6_0_metal_eco
+
+ifeq ($(FLOW_VARIANT),$(FIFO_CLEAR_VARIANT))
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_report
+endif
+
+# Masks of 2.1 against 2.0, by geometry, with the layers that the change
+# should leave as they are
+FIFO_CLEAR_HELD_LAYERS := Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+
+.PHONY: fifo-clear fifo-clear-masks
+fifo-clear:
+	$(FIFO_CLEAR_MAKE) gds
+
+fifo-clear-masks: $(FIFO_CLEAR_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/mask_diff.py $(POWER_RESULTS)/6_final.gds $< $(FIFO_CLEAR_HELD_LAYERS) \
+		| tee $(FIFO_CLEAR_REPORTS)/mask_diff.txt
