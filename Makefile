@@ -114,13 +114,17 @@ include mk/eco.mk
 include mk/release.mk
 include mk/power.mk
 include mk/power_count.mk
+include mk/mutants.mk
+include mk/fifo_clear.mk
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb
 	cp $< $@
 	$(ORFS) do-5_route.sdc
 
+ifneq ($(FLOW_VARIANT),$(FIFO_CLEAR_VARIANT))
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish
+endif
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) do-gds
@@ -221,8 +225,8 @@ layout-image: $(FLOW_RESULTS)/6_final.odb
 
 # The views are built from VIEW_DB, with the GDS and netlist that lie
 # beside it under the same name: by default the database of the last
-# release, the power variant of mk/power.mk.
-VIEW_DB ?= $(POWER_RESULTS)/6_final.odb
+# release, the fifo_clear variant of mk/fifo_clear.mk.
+VIEW_DB ?= $(FIFO_CLEAR_RESULTS)/6_final.odb
 VIEW_GDS = $(basename $(VIEW_DB)).gds
 VIEW_NETLIST = $(basename $(VIEW_DB)).v
 VIEW_RUN = VIEWS_DIR=$(VIEWS) VIEW_DB=$(abspath $(VIEW_DB))
@@ -292,7 +296,7 @@ prove-mutant92:
 	test $$failed -eq 0
 
 # Each step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := ci-function release-bench power-bench prove-mutant92 place ci-early check-floorplan
+CI_STEPS := ci-function release-bench power-bench fifo-clear-bench prove-mutant92 place ci-early check-floorplan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -323,6 +327,14 @@ RELEASE_STEPS := gds views $(RELEASE_OWN) signoff-run
 # standard-cell power to its own SRAM figure.
 POWER_STEPS := gds views $(SIGNOFF_OWN) signoff-run power-count
 
+# Release 2.1 is a metal-only ECO on the final database of 2.0, so its
+# placement and tree are 2.0's, which the frozen check holds. Its chains
+# and used spares are new, so the floorplan and scan check runs on its
+# final database, and the spare table is written again. Sign-off's
+# equivalence needs the netlist of the patched RTL, which is built first.
+FIFO_CLEAR_OWN := check-floorplan spare-table check-clocks-final skew-schedule hold-buffers exceptions verify-final
+FIFO_CLEAR_STEPS := fifo-clear-synth gds views $(FIFO_CLEAR_OWN) signoff-run power-count
+
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -330,13 +342,16 @@ SIGNOFF_FLAGS ?=
 signoff-run: $(FLOW_RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
-# Release 1.0 first, then the ECO of release 1.1 on its database, each
-# with its views and tables under build/, then release 2.0 from synthesis,
-# whose views go to build/views and whose tables go to runs/.
+# Release 1.0 first, then the ECO of release 1.1 on its database, then
+# release 2.0 from synthesis, each with its views and tables under build/,
+# and last the ECO of release 2.1 on the database of 2.0, whose views go to
+# build/views and whose tables go to runs/.
 BASE_MAKE = $(MAKE) --no-print-directory VIEW_DB=$(FLOW_RESULTS)/6_final.odb \
 	VIEWS=$(CURDIR)/build/views/base RUN_TABLES=$(CURDIR)/build/tables/base
 CLEAR_ALARMS_MAKE = $(RELEASE_MAKE) VIEW_DB=$(RELEASE_RESULTS)/6_final.odb \
 	VIEWS=$(CURDIR)/build/views/$(RELEASE_VARIANT) RUN_TABLES=$(CURDIR)/build/tables/$(RELEASE_VARIANT)
+POWER_RELEASE_MAKE = $(POWER_MAKE) VIEW_DB=$(POWER_RESULTS)/6_final.odb \
+	VIEWS=$(CURDIR)/build/views/$(POWER_VARIANT) RUN_TABLES=$(CURDIR)/build/tables/$(POWER_VARIANT)
 
 signoff:
 	@passed=0; failed=0; \
@@ -349,8 +364,13 @@ signoff:
 	  else failed=$$((failed + 1)); echo "signoff 1.1: $$step FAILED"; fi; \
 	done; \
 	for step in $(POWER_STEPS); do \
-	  if $(POWER_MAKE) $$step; then passed=$$((passed + 1)); echo "signoff 2.0: $$step passed"; \
+	  if $(POWER_RELEASE_MAKE) $$step; then passed=$$((passed + 1)); echo "signoff 2.0: $$step passed"; \
 	  else failed=$$((failed + 1)); echo "signoff 2.0: $$step FAILED"; fi; \
+	done; \
+	for step in $(FIFO_CLEAR_STEPS); do \
+	  if $(FIFO_CLEAR_MAKE) CHECK_DB=$(FIFO_CLEAR_RESULTS)/6_final.odb $$step; then \
+	    passed=$$((passed + 1)); echo "signoff 2.1: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "signoff 2.1: $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -1,4 +1,4 @@
-# Own checks beside sign-off: scan flush through every chain, four-state reset check
+# Own checks beside sign-off: scan flush through every chain, four-state reset check, spare table
 
 VERIFY_BUILD := $(CURDIR)/build/verif
 VERIFY_JOBS := 4
@@ -84,3 +84,11 @@ xcheck:
 .PHONY: verify verify-final
 verify: scan-flush xcheck
 verify-final: scan-flush-final xcheck
+
+# Spare-cell islands of the final database, with the spares in use
+RUN_TABLES ?= $(CURDIR)/runs
+
+.PHONY: spare-table
+spare-table: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(RUN_TABLES)
+	CHECK_DB=$< SPARE_TABLE=$(RUN_TABLES)/spare_cells.rst openroad -no_splash -exit scripts/spare_table.tcl

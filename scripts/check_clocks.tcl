@@ -32,8 +32,10 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 }
 report_worst_slack -max
 
-# Spare flip-flops have their clocks tied by their own tie cells, so they
-# belong to no tree.
+# Unused spare flip-flops have their clocks tied by their own tie cells,
+# so they belong to no tree. A used one is a sink of its tree like any
+# register, but only on a leaf that no clock gate drives, since a gated
+# leaf would miss the events that it must take.
 proc tied_spare {block name} {
     if {![regexp {^(spare_[^/]*)/([^/]+)$} $name -> inst_name pin_name]} { return 0 }
     set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
@@ -42,12 +44,29 @@ proc tied_spare {block name} {
     }
     return 0
 }
+proc clock_gate_above {block name} {
+    regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_*gcp* $master]} { return [$driver getName] }
+        if {![regexp {^sg13g2_(buf|inv|dly)} $master]} { return "" }
+        set iterm [$driver findITerm A]
+    }
+    return ""
+}
 
 # Late arrival at every sink, from the clock's edge at its pin
 set block [ord::get_db_block]
 set arrivals [dict create core {} line {}]
-set untraced 0
+set bad_sinks 0
 set spares 0
+set used_spares [dict create core {} line {}]
 foreach sink [clock_sinks $block] {
     lassign $sink tree name
     if {$tree eq "" && [tied_spare $block $name]} {
@@ -56,19 +75,28 @@ foreach sink [clock_sinks $block] {
     }
     if {$tree eq ""} {
         puts "FAIL  $name: clock does not trace back to a clock mux"
-        incr untraced
+        incr bad_sinks
         continue
+    }
+    if {[string match spare_* $name]} {
+        set gate [clock_gate_above $block $name]
+        if {$gate ne ""} {
+            puts "FAIL  $name: a used spare flip-flop on a leaf behind the clock gate $gate"
+            incr bad_sinks
+            continue
+        }
+        dict lappend used_spares $tree [lindex [split $name /] 0]
     }
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
         puts "FAIL  $name: no such pin in the timing graph"
-        incr untraced
+        incr bad_sinks
         continue
     }
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
         puts "FAIL  $name: no clock arrival"
-        incr untraced
+        incr bad_sinks
         continue
     }
     dict lappend arrivals $tree [list $arrival $name]
@@ -78,7 +106,7 @@ puts "Clock trees in mode $mode at the $corner corner, parasitics $parasitics"
 if {$spares} {
     puts "      $spares spare flip-flops with their clocks tied, on neither tree"
 }
-set failures $untraced
+set failures $bad_sinks
 dict for {tree entries} $arrivals {
     lassign [dict get $limits $tree] insertion_limit spread_limit
     if {![llength $entries]} {
@@ -96,6 +124,9 @@ dict for {tree entries} $arrivals {
     puts [format "      %s tree: %d sinks, arrival %.3f to %.3f ns, mean %.3f ns" $tree [llength $sorted] \
         $earliest $latest $mean]
     puts "      earliest $earliest_pin, latest $latest_pin"
+    if {[llength [dict get $used_spares $tree]]} {
+        puts "      [llength [dict get $used_spares $tree]] used spare flip-flops among the sinks: [dict get $used_spares $tree]"
+    }
     if {$latest <= $insertion_limit} {
         puts [format "ok    %s tree insertion delay %.3f ns (limit %.1f)" $tree $latest $insertion_limit]
     } else {

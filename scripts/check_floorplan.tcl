@@ -1,7 +1,9 @@
 # Floorplan and scan check: openroad -exit scripts/check_floorplan.tcl with CHECK_DB set. Seen to fail on a
 # flipped SRAM (see runs/), on a die-area goal lowered to 1,400,000 um2 in a copy of the limits given as
 # CHECK_LIMITS, on 111 sg13g2_buf_16 added to a placed database, which put the cells over the ceiling, on a spare
-# flip-flop whose clock or reset was untied, and on a register taken out of its chain beside the spares.
+# flip-flop whose clock or reset was untied, on a register taken out of its chain beside the spares, and on a
+# copy of the routed 2.0 database with a spare flip-flop clocked from a line leaf but left off the chains,
+# stitched into a core chain, or stitched with its scan enable tied.
 
 set failures 0
 proc fail {message} {
@@ -87,6 +89,19 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 puts "Checking $::env(CHECK_DB)"
 
+# A routed database also holds the tree, the hold buffers and the repairs,
+# so the starting area is judged only on a placed one.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    puts "      routed database: the starting utilization and the cell-area ceiling are not judged"
+}
+
 # Die, core and aspect
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
@@ -148,7 +163,9 @@ if {$target != 52.0} {
 # Placement adds a buffer at each port, and the core is rounded up to
 # whole row pairs and sites, so the placed design reads within a point of
 # the outline's 52%.
-if {$ours >= 51.0 && $ours <= 53.0} {
+if {$routed} {
+    puts [format "      standard cells over the core less the SRAMs: %.1f%%" $ours]
+} elseif {$ours >= 51.0 && $ours <= 53.0} {
     pass [format "starting utilization %.1f%% (standard cells over the core less the SRAMs, 51.0 to 53.0)" $ours]
 } else {
     fail [format "starting utilization %.1f%% (standard cells over the core less the SRAMs), not 51.0 to 53.0" $ours]
@@ -236,7 +253,9 @@ if {![llength $largest]} {
         [um $outline_width] [um $outline_height] [expr {double($outline_width) * $outline_height / $dbu / $dbu}] \
         [um $core_width] [um $core_height]]
     set derivation [format "ceiling (%.0f - %.0f) x %.2f = %.0f um2" $largest_core $macro_area [expr {$target / 100.0}] $ceiling]
-    if {$cell_area <= $ceiling} {
+    if {$routed} {
+        puts [format "      cell area %.0f um2, %s" $cell_area $derivation]
+    } elseif {$cell_area <= $ceiling} {
         pass [format "starting cell area %.0f um2 under the %s" $cell_area $derivation]
     } else {
         fail [format "starting cell area %.0f um2 over the %s" $cell_area $derivation]
@@ -574,8 +593,9 @@ foreach inst $scan_flops {
 }
 if {$open_enable} { fail "$open_enable scan flip-flops have no scan enable" }
 
-# Spare flip-flops are on no chain. One counts as a spare only while its
-# clock is tied low and its reset held inactive by tie cells.
+# Spare flip-flops. An unused spare has its clock tied low and its reset
+# held inactive by tie cells, and is on no chain. A used spare takes its
+# clock from a tree, so it must sit on a chain of that clock's domain.
 proc tied_to {iterm masters} {
     set net [$iterm getNet]
     if {$net eq "NULL"} { return 0 }
@@ -584,6 +604,60 @@ proc tied_to {iterm masters} {
     }
     return 0
 }
+proc used_spare {inst} {
+    return [expr {[string match spare_* [$inst getName]]
+        && ![tied_to [$inst findITerm CLK] {sg13g2_tielo sg13g2_tiehi}]}]
+}
+
+# Chain and data tracing
+# The procedures of clock_sinks.tcl pass buffers only, which is all that a
+# placed database has on these paths. A routed one also has the hold
+# repair's delay cells there. That file is an input of the placement and
+# tree stages, so these copies pass the delay cells instead.
+proc passes {inst} {
+    return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+proc chain_successors {net} {
+    set found {}
+    set nets [list $net]
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+        set next_nets {}
+        foreach net $nets {
+            foreach bterm [$net getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} { lappend found [list port $bterm] }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    lappend found [list flop $inst]
+                } elseif {[passes $inst]} {
+                    set out [[$inst findITerm X] getNet]
+                    if {$out ne "NULL"} { lappend next_nets $out }
+                }
+            }
+        }
+        set nets $next_nets
+    }
+    return $found
+}
+proc register_source {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} { return [list port ""] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return [list logic ""] }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_sdf* $master]} { return [list flop $driver] }
+        if {[string match sg13g2_tie* $master]} { return [list constant ""] }
+        if {![passes $driver]} { return [list logic ""] }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [list logic ""]
+}
+
 set chain_flops [lmap inst $scan_flops {
     if {[string match spare_* [$inst getName]]} continue
     set inst
@@ -603,7 +677,7 @@ if {$stitched == 0} {
         set order {}
         set ended ""
         while {$ended eq ""} {
-            set next [scan_successors $net]
+            set next [chain_successors $net]
             if {[llength $next] != 1} {
                 set ended "[llength $next] successors after [llength $order] flip-flops"
                 break
@@ -632,30 +706,50 @@ if {$stitched == 0} {
         set domains [lsort -unique [lmap inst $order {clock_root [$inst findITerm CLK]}]]
         set wanted [expr {$chain == 0 ? "line" : "core"}]
         set last [lindex $order end]
-        lassign [data_source [[$last findITerm D] getNet]] kind source
+        lassign [register_source [[$last findITerm D] getNet]] kind source
         set crossing [expr {$kind in {port constant}
             || ($kind eq "flop" && [clock_root [$source findITerm CLK]] ne $wanted)}]
         set data_loads 0
         foreach iterm [[[$last findITerm Q] getNet] getITerms] {
             if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} { incr data_loads }
         }
+        set used [llength [lmap inst $order { if {![used_spare $inst]} continue; set inst }]]
+        set among [expr {$used ? ", $used used spares among them" : ""}]
         if {$domains ne $wanted} {
             fail "chain $chain: [llength $order] flip-flops in clock domains {$domains}, wanted $wanted"
         } elseif {$crossing && $data_loads == 1} {
             fail "chain $chain ends on a synchronizer first stage, [$last getName]"
         } else {
-            pass "chain $chain: [llength $order] flip-flops, all $wanted, scan_in\[$chain\] to scan_out\[$chain\]"
+            pass "chain $chain: [llength $order] flip-flops, all $wanted, scan_in\[$chain\] to scan_out\[$chain\]$among"
         }
     }
+
+    # Every register on one chain, and each spare as its use requires
     set spares {}
+    set used_spares {}
+    set any_used 0
     set lost 0
     foreach inst $scan_flops {
-        if {[dict exists $visited $inst]} continue
         set name [$inst getName]
+        set on_chain [dict exists $visited $inst]
         if {![string match spare_* $name]} {
-            incr lost
-        } elseif {![tied_to [$inst findITerm CLK] {sg13g2_tielo sg13g2_tiehi}]} {
-            fail "spare flip-flop $name is on no chain and its clock is not tied"
+            if {!$on_chain} { incr lost }
+        } elseif {[used_spare $inst]} {
+            set any_used 1
+            set domain [clock_root [$inst findITerm CLK]]
+            if {$domain eq ""} {
+                fail "used spare flip-flop $name: its clock does not trace back to a clock mux"
+            } elseif {!$on_chain} {
+                fail "used spare flip-flop $name, on the $domain clock, is on no chain"
+            } elseif {([dict get $visited $inst] == 0 ? "line" : "core") ne $domain} {
+                fail "used spare flip-flop $name, on the $domain clock, is on chain [dict get $visited $inst]"
+            } elseif {[tied_to [$inst findITerm SCE] {sg13g2_tielo sg13g2_tiehi}]} {
+                fail "used spare flip-flop $name is on chain [dict get $visited $inst] with its scan enable tied"
+            } else {
+                lappend used_spares "$name (chain [dict get $visited $inst], $domain)"
+            }
+        } elseif {$on_chain} {
+            fail "spare flip-flop $name is on chain [dict get $visited $inst] with its clock tied"
         } elseif {![tied_to [$inst findITerm RESET_B] sg13g2_tiehi]} {
             fail "spare flip-flop $name is on no chain and its reset is not held inactive"
         } else {
@@ -666,11 +760,20 @@ if {$stitched == 0} {
         fail "$lost scan flip-flops are on no chain"
     } elseif {![llength $spares]} {
         pass "every scan flip-flop is on exactly one chain"
+    } elseif {$any_used} {
+        pass "every scan flip-flop but the unused spares is on exactly one chain"
     } else {
         pass "every scan flip-flop but the spares is on exactly one chain"
     }
+    if {[llength $used_spares]} {
+        pass "[llength $used_spares] used spare flip-flops, each clocked from a tree and on a chain of its domain:"
+        foreach entry $used_spares {
+            puts "        $entry"
+        }
+    }
     if {[llength $spares]} {
-        pass "[llength $spares] spare flip-flops on no chain, each with its clock tied and its reset inactive:"
+        set unused [expr {$any_used ? "unused spare" : "spare"}]
+        pass "[llength $spares] $unused flip-flops on no chain, each with its clock tied and its reset inactive:"
         for {set i 0} {$i < [llength $spares]} {incr i 6} {
             puts "        [lrange $spares $i [expr {$i + 5}]]"
         }

@@ -74,9 +74,33 @@ set load_modes {
 }
 
 # Spare cells are left out of the standard-cell area, since they serve no
-# path until a metal change takes them into use.
+# path until a metal change takes them into use. A spare is in use once an
+# input leaves its tie cells or an output drives a cell that is not a spare.
+proc tie_driven {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+proc used {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && ![tie_driven $iterm]} { return 1 }
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        if {[llength [$net getBTerms]]} { return 1 }
+        foreach load [$net getITerms] {
+            if {$load ne $iterm && ![string match spare_* [[$load getInst] getName]]} { return 1 }
+        }
+    }
+    return 0
+}
 set cell_area 0.0
 set spare_area 0.0
+set used_area 0.0
+set used_cells 0
 set hold_area 0.0
 set hold_cells 0
 set masters [dict create]
@@ -87,8 +111,12 @@ foreach inst [$block getInsts] {
     if {[$master isBlock] || [$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_ANTENNACELL}} continue
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[string match spare_* [$inst getName]]} {
-        set spare_area [expr {$spare_area + $area}]
-        continue
+        if {![used $inst]} {
+            set spare_area [expr {$spare_area + $area}]
+            continue
+        }
+        set used_area [expr {$used_area + $area}]
+        incr used_cells
     }
     set cell_area [expr {$cell_area + $area}]
     if {![is_hold $inst]} continue
@@ -118,7 +146,10 @@ if {!$hold_cells} {
     puts "FAIL  no hold buffer (no instance named hold and a number) in [file tail $database]"
     exit 1
 }
-if {$spare_area > 0} {
+if {$used_cells} {
+    puts [format "      %d used spare cells, %.0f um2, counted in the standard-cell area" $used_cells $used_area]
+    puts [format "      unused spare cells, %.0f um2, left out of the standard-cell area" $spare_area]
+} elseif {$spare_area > 0} {
     puts [format "      spare cells, %.0f um2, left out of the standard-cell area" $spare_area]
 }
 set verdict [expr {$share <= $budget_pct ? "ok  " : "FAIL"}]
@@ -143,11 +174,15 @@ repaired together. The fast corner binds, so every buffer counted here is one of
     }
     foreach {label value} [list \
         "hold-buffer area" [format "%.0f um2" $hold_area] \
-        [expr {$spare_area > 0 ? "standard-cell area, fill, taps, antenna and spare cells left out"
+        [expr {$used_cells ? "standard-cell area, fill, taps, antenna and unused spare cells left out"
+            : $spare_area > 0 ? "standard-cell area, fill, taps, antenna and spare cells left out"
             : "standard-cell area, fill, taps and antenna cells left out"}] [format "%.0f um2" $cell_area] \
         "share" [format "%.2f%%" $share] \
         "budget" [format "%.0f%%" $budget_pct]] {
         lappend lines "   * - $label" "     - $value"
+    }
+    if {$used_cells} {
+        lappend lines "   * - used spare cells, in the standard-cell area" [format "     - %d, %.0f um2" $used_cells $used_area]
     }
     lappend lines "" "Each hold buffer serves the hold checks of the endpoints that it reaches through further\
 hold buffers and logic. A register's data input is checked only in func, and its scan input only in shift." ""

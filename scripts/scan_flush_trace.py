@@ -168,17 +168,27 @@ def main():
         inversions.append(int(parity))
         print(f"  chain {chain}  {expected_domain:4s} {length:5d} flops{'  inverting' if parity else ''}")
 
-    # Spare flops stay off the chains while their clocks are tied.
+    # Spare flops stay off the chains while their clocks are tied. A used
+    # spare has a real clock and must be on a chain, whose domain the trace
+    # above has already checked.
     def tied(net):
         driver, _, _ = source(net)
         return driver is not None and TIE_CELL.match(driver[0]) is not None
 
     total = sum(lengths)
     print(f"  {total} flops on chains, {len(flops)} scan flops in the netlist")
+    used = sorted(name for name in flops if name.startswith("spare_") and not tied(flops[name].get("CLK", "")))
+    chained = [f"{name} (chain {on_chain[name]})" for name in used if name in on_chain]
+    if chained:
+        print(f"  {len(chained)} used spare flops on chains: {', '.join(chained)}")
     missing = sorted(set(flops) - set(on_chain))
-    spares = [name for name in missing if name.startswith("spare_") and tied(flops[name].get("CLK", ""))]
+    spares = [name for name in missing if name.startswith("spare_") and name not in used]
     if spares:
-        print(f"  {len(spares)} spare flops on no chain, with their clocks tied: {' '.join(spares)}")
+        unused = "unused spare" if used else "spare"
+        print(f"  {len(spares)} {unused} flops on no chain, with their clocks tied: {' '.join(spares)}")
+    off_chain = [name for name in missing if name in used]
+    if off_chain:
+        fail(f"{len(off_chain)} used spare flops on no chain, first {off_chain[0]}, clocked from {clock_root(flops[off_chain[0]])}")
     missing = [name for name in missing if name not in spares]
     if missing:
         fail(f"{len(missing)} scan flops on no chain, first {missing[0]}")

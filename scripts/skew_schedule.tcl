@@ -80,17 +80,45 @@ proc port_registers {block pattern direction} {
     return [lsort -unique $found]
 }
 
+# Used spare flip-flops: a spare whose clock is not tied
+proc used_spare {block name} {
+    if {![regexp {^(spare_[^/]*)/CLK$} $name -> inst_name]} { return 0 }
+    set net [[[$block findInst $inst_name] findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+    }
+    return 1
+}
+
 # Tree means
+# A used spare flip-flop counts like any register, and one that reaches no
+# tree or has no arrival fails.
+set failures 0
 set sink_tree [dict create]
 set sums {core {0.0 0} line {0.0 0}}
+set used_spares {}
 foreach sink [clock_sinks $block] {
     lassign $sink tree name
     dict set sink_tree $name $tree
-    if {$tree eq ""} continue
+    set spare [used_spare $block $name]
+    if {$tree eq ""} {
+        if {$spare} {
+            puts "FAIL  used spare flip-flop $name: its clock does not trace back to a clock mux"
+            incr failures
+        }
+        continue
+    }
     set value [arrival $name]
-    if {$value eq ""} continue
+    if {$value eq ""} {
+        if {$spare} {
+            puts "FAIL  used spare flip-flop $name: no clock arrival"
+            incr failures
+        }
+        continue
+    }
     lassign [dict get $sums $tree] sum count
     dict set sums $tree [list [expr {$sum + $value}] [expr {$count + 1}]]
+    if {$spare} { lappend used_spares [list $name $tree $value] }
 }
 set means [dict create]
 dict for {tree pair} $sums {
@@ -100,6 +128,13 @@ dict for {tree pair} $sums {
         exit 1
     }
     dict set means $tree [expr {$sum / $count}]
+}
+set spare_offsets [lmap entry $used_spares {
+    lassign $entry name tree value
+    list $name $tree [expr {$value - [dict get $means $tree]}]
+}]
+foreach entry $spare_offsets {
+    puts [format "      used spare flip-flop %s on the %s tree at %+.3f ns from its mean" {*}$entry]
 }
 
 # Rows: name, path, planned arrival, clock pins, and for an offset the
@@ -175,10 +210,11 @@ lappend rows [list "line-interface output registers" "output registers to liu_*"
     [lmap inst [port_registers $block liu_* out] {string cat $inst /CLK}] {} {}]
 
 # Measure
-set failures 0
+set session [dict create mode $mode corner $corner database [file tail $::env(CHECK_DB)] \
+    parasitics [file tail $::env(CHECK_SPEF)] means $means]
+if {[llength $spare_offsets]} { dict set session spares $spare_offsets }
 set channel [open $::env(SCHEDULE_OUT) w]
-puts $channel [list session [dict create mode $mode corner $corner database [file tail $::env(CHECK_DB)] \
-    parasitics [file tail $::env(CHECK_SPEF)] means $means]]
+puts $channel [list session $session]
 foreach row $rows {
     lassign $row name path kind built planned clock_pins served_pins cost_pins
     if {![llength $clock_pins]} {

@@ -12,6 +12,7 @@ source $root/flow/skew_schedule.tcl
 set data [dict create]
 set order {}
 set means [dict create]
+set spares [dict create]
 set parasitics [dict create]
 foreach session $sessions {
     lassign $session mode corner
@@ -27,6 +28,7 @@ foreach session $sessions {
         lassign $line kind fields
         if {$kind eq "session"} {
             dict set means $mode,$corner [dict get $fields means]
+            if {[dict exists $fields spares]} { dict set spares $mode,$corner [dict get $fields spares] }
             set database [dict get $fields database]
             dict set parasitics $corner [dict get $fields parasitics]
         } elseif {$kind eq "row"} {
@@ -123,6 +125,14 @@ foreach session $sessions {
     lappend tree_means [format "%s at the %s corner %.3f and %.3f" $mode $corner [dict get $pair core] [dict get $pair line]]
 }
 lappend lines "Mean arrival of the ``clk_core`` and ``clk_line`` trees in ns: [join $tree_means {, }]." ""
+if {[dict exists $spares func,slow]} {
+    set listed [lmap entry [dict get $spares func,slow] {
+        lassign $entry name tree offset
+        format "``%s`` (``clk_%s``) %+.3f ns" [lindex [split $name /] 0] $tree $offset
+    }]
+    lappend lines "The means count the used spare flip-flops as sinks of their trees. Against the mean in func\
+at the slow corner they arrive at: [join $listed {, }]." ""
+}
 if {[llength $misses]} {
     lappend lines "Rows more than 100 ps from plan:" ""
     foreach miss $misses {

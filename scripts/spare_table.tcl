@@ -1,4 +1,4 @@
-# Table of the spare-cell islands in a final database: openroad -exit scripts/spare_table.tcl
+# Table of the spare-cell islands and the spares in use in a final database: openroad -exit scripts/spare_table.tcl
 # with CHECK_DB set, and SPARE_TABLE for the reStructuredText file (default runs/spare_cells.rst)
 
 proc fail {message} {
@@ -18,6 +18,7 @@ if {[info exists ::env(SPARE_TABLE)] && $::env(SPARE_TABLE) ne ""} {
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source $root/scripts/clock_sinks.tcl
 
 proc tie_driven {iterm} {
     set net [$iterm getNet]
@@ -99,6 +100,7 @@ set rows {}
 set centres {}
 set unused_cells 0
 set spare_cells 0
+set used_rows {}
 foreach island [lsort -dictionary [dict keys $islands]] {
     set members [dict get $islands $island]
     set x0 ""
@@ -113,6 +115,17 @@ foreach island [lsort -dictionary [dict keys $islands]] {
         set y1 [expr {max($y1, [$box yMax])}]
     }
     set free [llength [lmap inst $members { if {![unused $inst]} continue; set inst }]]
+    foreach inst [lsort -dictionary -index 0 [lmap inst $members {list [$inst getName] $inst}]] {
+        lassign $inst name inst
+        if {[unused $inst]} continue
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output [[$iterm getNet] getName] }
+        }
+        set clock [$inst findITerm CLK]
+        set tree [expr {$clock eq "NULL" ? "" : [clock_root $clock]}]
+        lappend used_rows [list $name [[$inst getMaster] getName] $output [expr {$tree eq "" ? "" : "clk_$tree"}]]
+    }
     incr unused_cells $free
     incr spare_cells [llength $members]
     set cx [expr {($x0 + $x1) / 2}]
@@ -167,9 +180,23 @@ foreach {label value} [list \
         [expr {$reach / double($dbu)}] [expr {[lindex $farthest 0] / double($dbu)}] [expr {[lindex $farthest 1] / double($dbu)}]]] {
     lappend lines "   * - $label" "     - $value"
 }
+if {[llength $used_rows]} {
+    lappend lines "" "Used spare cells" "----------------" ""
+    lappend lines "A spare is used once an input leaves its tie cells or an output drives a cell that is not a spare." ""
+    lappend lines ".. list-table::" "   :header-rows: 1" ""
+    lappend lines "   * - cell" "     - type" "     - output net" "     - clock"
+    foreach row $used_rows {
+        lassign $row name master output clock
+        lappend lines "   * - ``$name``" "     - ``$master``" \
+            [expr {$output eq "" ? "     -" : "     - ``$output``"}] [expr {$clock eq "" ? "     -" : "     - ``$clock``"}]
+    }
+}
 set channel [open $table w]
 puts $channel [join $lines \n]
 close $channel
 puts [format "ok    %d islands, %d spare cells (%d unused), %.0f um2, farthest row point %.1f um from an island; wrote %s" \
     [dict size $islands] $spare_cells $unused_cells $spare_area [expr {$reach / double($dbu)}] $table]
+foreach row $used_rows {
+    puts "      used: [join [lsearch -all -inline -not -exact $row {}] {, }]"
+}
 exit 0
