@@ -5,9 +5,10 @@ The plan was reviewed against the statement of work before design work began,
 by working concrete cases through it. Findings R1 to R10 come from that
 review, S1 and S2 from a second set of cases on the plan's clocking and
 ports, F1 and F2 from a review of the floorplan at the 52% outline, C1 to
-C7 from a review of the clear-alarms change of release 1.1, and P1 to P5
-from a review of the power plan of release 2.0. Each finding was shown with its failing case, and the specification
-was fixed as stated. The last column names the testbench run
+C7 from a review of the clear-alarms change of release 1.1, P1 to P5
+from a review of the power plan of release 2.0, and E1 to E5 from a review
+of the plan of release 2.1. Each finding was shown with its failing case,
+and the specification was fixed as stated. The last column names the testbench run
 (``+test=NAME``), assertion or flow check that covers it.
 
 .. list-table::
@@ -288,3 +289,103 @@ behind a seed, and the FIFO overflow alarm left alone.
        power variant.
      - one clean ``make signoff`` rebuilds 1.0 and 1.1 byte for byte before
        it builds 2.0
+
+Release 2.1: FIFO overflow clear
+--------------------------------
+
+The plan of release 2.1, in which every applied clear alarms packet also
+clears the FIFO overflow alarm as a metal-only change of the 2.0 database,
+was worked through case by case against the interface specification, the
+RTL of the input port, decoder and fill monitor, the patches of 1.1 and 2.0,
+the spare cell table and our own scan and floorplan checks. E5 came up while
+the fixes of E1 and E3 were checked. The cases found sound are that both
+schemes fit the spare islands' mix and flip-flops, that a core reset also
+clears the line side, that with an empty FIFO the round trip ends before a
+following status request can be captured, that the new crossing falls
+under the existing maximum delay between the two clocks, that insertion and
+spread leave room for a few more sinks, that the clock leaves can be reached
+on Metal2 and Metal3, and that the power goal is not affected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - With the line flag turned into an event toggle and the sticky alarm
+       in the core, an overflow flips the toggle to 1 and a clear then
+       clears the alarm. A line reset alone returns the toggle to 0 at
+       ``clk_line`` edge 3, the core reads that as an event, and the next
+       report shows FIFO overflow 1 with no overflow since the clear. After
+       two overflows the toggle is 0, and a line reset alone no longer
+       clears the alarm.
+     - high
+     - The flag is a level held until the core acknowledges it, so a reset
+       only lowers it, which is no event. The alarm is held clear while the
+       core sees the line side in reset, and a core reset clears the alarm
+       at once while the line side clears the flag within the minimum reset
+       length. The interface states that either reset clears the alarm and
+       no reset sets it.
+     - ``fifo_overflow_reset`` (overflow with ``clk_core`` held, a clear,
+       then each reset alone and both, in func and with ``test_mode`` high
+       outside shift, each followed by a report of FIFO overflow 0)
+   * - E2
+     - 304 of the 350 line registers sit behind the FIFO's word gates, and
+       the decoder's fields behind their own gate. A synchronizer stage on
+       a word gate's leaf is clocked only when that word is written, so with
+       the demapper bus idle the clear never lands, and a core register
+       behind the field gate misses the cycle in which the clear is decoded.
+       A ninth sink on a leaf built to eight breaks the kit's fanout limit.
+     - high
+     - A used spare flip-flop takes its clock from a free-running leaf of
+       its domain with fewer than eight sinks, and that leaf's own
+       registers are timed again with the load added.
+     - ``fifo_overflow_idle`` (the clear with the demapper bus idle);
+       sign-off's equivalence and electrical checks on the 2.1 database
+   * - E3
+     - Two clears and a status request are queued in the FIFO while
+       ``clk_core`` is held. When it returns, the decoder takes a byte per
+       cycle, so the clears act 4 cycles (34.8 ns) apart, and with a clear
+       toggle carried to ``clk_line`` neither lands at about a third of the
+       line clock's phases. With one clear, the status request is captured
+       about 52 ns later, while the round trip to the line flag and back
+       takes 120 to 190 ns, so a slot visited early reports the old alarm.
+     - high
+     - The sticky alarm is kept in the core, where a clear acts at its own
+       edge and a following report sees it.
+     - ``fifo_overflow_clear`` (two clears and a status request queued
+       behind an overflow while ``clk_core`` is held, the status slot
+       visited right after the request, back-to-back clears, at several
+       ``clk_line`` phases)
+   * - E4
+     - A used spare flip-flop has a real clock and reset, so the floorplan
+       check fails it as a spare on no chain whose clock is not tied, and
+       the scan flush counts it as a scan register on no chain and fails
+       the sum of chain lengths.
+     - medium
+     - Every used spare is stitched in metal into a chain of its domain,
+       never ending a chain on a synchronizer's first stage. Both checks
+       tell used spares from unused ones and fail on a used spare left off
+       the chains.
+     - our floorplan check and the scan flush through every chain at its
+       new length, on the 2.1 database
+   * - E5
+     - The FIFO can overflow only while ``clk_core`` is held. Under an
+       event toggle each overflowing push flips the line flag, and the
+       core's synchronizer samples nothing until the clock returns, so
+       after an even number of pushes it sees no change and the alarm is
+       never set.
+     - high
+     - The flag is held until the core's acknowledge comes back through a
+       synchronizer on ``clk_line``, so any number of pushes while the
+       clock is held give one event. An overflow while the acknowledge is
+       high is kept pending and raises the flag again. The interface gives
+       the window in which two overflows merge.
+     - ``fifo_overflow_clear`` (odd and even counts of overflowing pushes
+       with ``clk_core`` held, each followed by a report of FIFO overflow
+       1; an overflow at each ``clk_line`` edge of the merge and pending
+       windows)

@@ -289,7 +289,9 @@ them without a status report. The entry of a T1, E1 or idle slot ``s`` is
 the DS3 share. The entry follows the slot's type when the check byte is
 taken, so a clear that comes after a packet that changes the type acts on
 the new type's entry. The clear is allowed for every slot below ``SLOTS``,
-idle slots included, and leaves the FIFO overflow alarm as it is. Bits 5:0
+idle slots included. In release 2.1 every applied clear also clears the FIFO
+overflow alarm, whatever its slot (section FIFO overflow alarm below), while
+releases 1.1 and 2.0 leave that alarm as it is. Bits 5:0
 of byte 0 and all of byte 2 carry no field, but they still enter the check
 byte. A clear that fails any check is refused and sets the configuration
 error alarm like any other packet. Release 1.0 treated opcode 3 as reserved
@@ -373,9 +375,10 @@ calendar. For a DS3 slot the report gives the values of its DS3. The slip and
 overflow alarms are sticky per tributary and are cleared when a report
 captures them or by a clear alarms packet for the tributary. The
 configuration error alarm is sticky and is cleared when a report captures it
-or by any clear alarms packet. The FIFO overflow alarm is sticky until either
-reset. A slot that is idle or not yet running reports fill and frequency as
-read from its memories.
+or by any clear alarms packet. The FIFO overflow alarm is sticky and a
+capture leaves it set. Either reset clears it, and in release 2.1 so does any
+clear alarms packet (section FIFO overflow alarm). A slot that is idle or
+not yet running reports fill and frequency as read from its memories.
 
 The alarms are kept per entry, as under Configuration packets, and a set
 type neither clears nor moves them. For example, when T1 slot 4 slips, is
@@ -391,13 +394,181 @@ progress, a clear takes effect at the fifth ``clk_core`` edge after the
 ``clk_line`` edge that pushes its check byte into the FIFO, or at the sixth
 when that push falls in the setup window of the pointer synchronizer.
 
+FIFO overflow alarm
+~~~~~~~~~~~~~~~~~~~
+
+A beat that finds the FIFO full is dropped at the ``clk_line`` edge that
+would have pushed its word, the edge after the one that samples it. Below,
+that edge is called the overflow's edge. In release 2.1 the line side keeps
+an overflow flag and the core keeps the alarm. The flag rises at the
+overflow's edge, and the core sets the alarm at the third ``clk_core`` edge
+after it, or at the fourth when the overflow's edge falls in the setup window
+of the flag's synchronizer. This is the alarm's edge. A report captured at the
+alarm's edge shows the alarm as it stood before, and one captured at any
+later edge shows 1 until a clear or a reset. The core returns an acknowledge,
+and with ``clk_core`` running the flag falls again at the third ``clk_line``
+edge after it rose. Each rise of the flag is one overflow event for the core
+(specification, section FIFO overflow clear).
+
+An applied clear alarms packet clears the alarm at the same edge at which it
+clears the slot's slip and overflow alarms and the configuration error alarm,
+the edge after the one at which the decoder takes its check byte. When that
+edge is also the alarm's edge of an overflow, the overflow wins and the alarm
+is set. Every clear acts at its own edge, and two clears act at least four
+edges apart, since the decoder takes one byte per cycle. After the last
+clear, the alarm is 1 only when an alarm's edge fell at or after that clear's
+edge.
+
+While the flag is up, a further overflow merges into it. An overflow that
+comes once the acknowledge is back is kept pending and raises the flag again
+after the acknowledge has fallen, which makes a second event. With
+``clk_core`` running, and counting the edge that raised the flag as
+``clk_line`` edge 0, a later overflow is taken as below. These edges hold at
+every phase between the clocks, because the alarm's edge, and with it the
+acknowledge, comes at most 34.8 ns after edge 0.
+
+.. list-table:: A later overflow, ``clk_core`` running
+   :header-rows: 1
+
+   * - later overflow's edge
+     - flag
+     - outcome
+   * - 1 or 2
+     - up, acknowledge on its way
+     - merges into the flag, no second event
+   * - 3, 4 or 5
+     - down, acknowledge high
+     - kept pending. The flag rises again at edge 6, and the alarm's edge
+       is the third ``clk_core`` edge after it
+   * - 6 or later
+     - idle, or raised again at edge 6 by a pending overflow
+     - counts as a first overflow. Where a pending overflow raised the
+       flag at edge 6, that edge is the new edge 0, and an overflow at
+       edge 6 merges with it
+
+So one event is taken per six ``clk_line`` edges at most, and an overflow is
+lost only where it merges into a flag whose alarm's edge has passed and a
+clear acts in between. Around one clear, with ``clk_core`` running:
+
+.. list-table:: The FIFO overflow alarm around a clear alarms packet
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - overflow before the clear, its alarm's edge coming before the
+       clear's edge
+     - the clear clears the alarm. A report captured from the edge after
+       the alarm's edge up to the clear's edge shows 1, and a later one 0
+   * - overflow at the clear, its alarm's edge being the clear's edge
+     - the alarm is set. A report captured at that edge shows the alarm as
+       it stood before, and a later one 1
+   * - overflow after the clear, its alarm's edge coming after the
+       clear's edge
+     - the alarm is set at its alarm's edge
+   * - overflow at ``clk_line`` edge 1 or 2 of a flag whose alarm's edge
+       came before the clear's edge, the clear acting before the overflow
+     - merged and not reported, so the alarm stays 0 after the clear. This is
+       the only overflow after a clear that is lost, and the window is the
+       time from the alarm's edge to ``clk_line`` edge 2
+   * - overflow at ``clk_line`` edge 3, 4 or 5 of that flag
+     - pending, so it is reported. The alarm is set at the third
+       ``clk_core`` edge after ``clk_line`` edge 6, unless a clear acts after
+       that edge
+   * - two clears back to back
+     - each acts at its own edge as in the rows above. An alarm's edge
+       between them is cleared by the second, and one at the second clear's
+       edge or later sets the alarm
+   * - status request waiting for a slot while a clear acts
+     - as under Requests that meet
+
+When ``clk_core`` is held, the FIFO fills and the core can neither take the
+flag nor acknowledge it. Counting the first ``clk_core`` edge after the
+clock returns as edge 1:
+
+.. list-table:: The FIFO overflow alarm with ``clk_core`` held
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - any number of overflowing pushes while the clock is held, odd or
+       even, with the acknowledge low when it stopped
+     - they merge into one flag, and the alarm's edge is edge 3. A push that
+       still finds the FIFO full after the return is a later overflow as in
+       the first table, counting the first ``clk_line`` edge after
+       ``clk_core`` edge 3 as edge 1
+   * - clears whose check bytes were pushed while the clock was held, or
+       less than two ``clk_core`` edges before it stopped
+     - the decoder takes no such byte before edge 3, so every such clear
+       acts at edge 4 or later and clears the alarm. When whole clear packets
+       head the FIFO, the first acts at edge 8 and each next one four edges
+       later
+   * - a status request queued behind those clears
+     - reports 0, unless the FIFO overflows again after the return
+   * - a status request queued with no clear before it
+     - reports 1
+   * - a clear whose check byte was pushed two or more ``clk_core`` edges
+       before the clock stopped
+     - the write pointer that covers the byte has crossed, so the clear
+       acts at edge 3 or before, and the alarm is set after it
+   * - the clock stops while the acknowledge is high, from an alarm's edge
+       until the third ``clk_core`` edge after that flag falls
+     - the pushes are kept pending. The flag rises at the third ``clk_line``
+       edge after edge 3, and the alarm's edge comes 17 to 24 ``clk_core``
+       edges after the return. A queued clear that acts before that edge
+       does not cover these pushes, and the alarm is set again there
+
+Note that a queued clear arrived ahead of the overflowing pushes, because
+the FIFO was full when they came, and it still clears the alarm, because it
+is decoded after the alarm's edge.
+
+Either reset clears the alarm, and no reset sets it. Edge 1 of each clock is
+counted as in section Resets.
+
+.. list-table:: The FIFO overflow alarm and the resets
+   :header-rows: 1
+
+   * - reset
+     - alarm
+     - line side
+   * - ``rst_core_n`` low alone, or both low
+     - 0 at the fall, with the flag's synchronizer and the acknowledge
+     - flag and pending overflow 0 from ``clk_line`` edge 3, which lies
+       within the minimum reset length, so the core finds the flag down
+       when it leaves reset
+   * - ``rst_line_n`` low alone
+     - 0 from ``clk_core`` edge 3, and held at 0 through ``clk_core`` edge 2
+       after the rise
+     - flag and pending overflow 0 from ``clk_line`` edge 3. The flag only
+       falls, which is no event, and its fall reaches the core within the
+       minimum reset length
+
+A clear that acts before a reset, is cut by it or acts after it leaves the
+alarm 0 in every order. A cut clear is discarded (section Requests that
+meet). Only an overflow after the line side leaves reset sets the alarm
+again, and the FIFO is then empty.
+
+With ``test_mode`` high outside shift, both sides run on ``clk_scan`` and the
+same rules hold, counted in ``clk_scan`` edges. Counting the overflow's edge
+as edge 0, the alarm's edge is edge 3 and the flag falls at edge 6. A later
+overflow at edges 1 to 5 merges, one at edges 6 to 11 is kept pending and
+raises the flag again at edge 12. The resets act as in section Resets in
+test mode.
+
+In releases 1.0, 1.1 and 2.0 the alarm is the flag itself as
+``u_overflow_sync`` delivers it. It is set at the second ``clk_core`` edge
+after the overflow's edge (the third in the setup window), any number of
+overflows give one alarm, and no packet clears it. A core reset clears it at
+the fall, and a line reset two ``clk_core`` edges after the flag falls at
+``clk_line`` edge 3.
+
 Resets
 ------
 
 Both resets are active low. Each must be held low for at least four
-``clk_line`` cycles (206 ns) while both clocks run, so that every synchronizer
-and the FIFO pointers are cleared. Each reset pin is sampled by a two-flop
-synchronizer in the clock that it affects. Below, edge 1 of a clock is the
+``clk_line`` cycles (206 ns) while both clocks run, so that every
+synchronizer, the FIFO pointers and the overflow flag's handshake are
+cleared. Each reset pin is sampled by a two-flop synchronizer in the clock
+that it affects. Below, edge 1 of a clock is the
 first edge at which the synchronizer's first flop samples the new level.
 When the pin changes at least a setup time before an edge (the testbench
 drives it like ``dmp_*``, 2 ns or more after a ``clk_line`` edge), edge 1 is
@@ -410,11 +581,11 @@ the first edge after the change.
      - effect
    * - ``rst_core_n`` low
      - All core logic is cleared at once, asynchronously: the calendar, the
-       writer, the loop filter, the fill monitor, the decoder and the
-       configuration table (every slot idle). ``liu_valid`` is 0 from that
-       moment. Every beat that the core had not yet taken from the FIFO is
+       writer, the loop filter, the fill monitor, the FIFO overflow alarm,
+       the decoder and the configuration table (every slot idle).
+       ``liu_valid`` is 0 from that moment. Every beat that the core had not yet taken from the FIFO is
        lost. On ``clk_line`` the line side is cleared from edge 3 on
-       (input registers, FIFO and the FIFO overflow alarm) and accepts
+       (input registers, FIFO and the overflow flag) and accepts
        nothing until ready.
    * - ``rst_core_n`` high
      - The core leaves reset at ``clk_core`` edge 2, writes every entry of
@@ -435,7 +606,8 @@ the first edge after the change.
        up to 12 ``clk_core`` cycles, and the words that queue up behind it
        take about 40 cycles to drain). Nothing else in the core changes:
        tributaries are served from their elastic stores, which drain and slip
-       if the reset lasts long enough.
+       if the reset lasts long enough. In release 2.1 the FIFO overflow alarm
+       is 0 from ``clk_core`` edge 3.
    * - ``rst_line_n`` high
      - The beat sampled at ``clk_line`` edge 4 is the first that is accepted
        (edges 1 and 2 release the synchronizer, and edge 3 takes ready again).
@@ -447,7 +619,8 @@ no output beat leaves while the core is in reset or initializing. A slot's
 configuration survives a line reset, and its tributary continues once bytes
 arrive again. Because configuration packets are framed by their byte index, a
 packet that was cut by either reset is discarded without an alarm, and the
-next one is taken. The FIFO overflow alarm is cleared by either reset.
+next one is taken. The FIFO overflow alarm is cleared by either reset, and
+no reset sets it.
 
 For example, with ``rst_line_n`` released 20 ns after ``clk_line`` edge
 ``n``, edge ``n + 1`` is edge 1 and the beat driven after edge ``n + 3`` and
@@ -476,19 +649,21 @@ edge 0 is the edge before it. Each pin must be held low for at least four
 crossing are 0 before the line side writes again.
 
 The line registers are the input registers of ``line_input`` (``accepting``,
-``present``, ``cfg``, ``pjust``, ``njust``, ``tag``, ``data``), its FIFO
-overflow alarm ``overflow`` and the FIFO write pointer (``write_binary``,
-``write_gray``). The core registers are all registers on the core tree: the
-calendar with the ``liu_*`` output register, the writer, the loop filter,
-the fill monitor, the decoder, the pop register, the configuration table,
-the FIFO read pointer and the synchronizers ``u_write_sync``,
-``u_overflow_sync``, ``u_core_line_reset_sync`` and ``u_core_reset``. Their
+``present``, ``cfg``, ``pjust``, ``njust``, ``tag``, ``data``), its
+overflow flag ``overflow`` (and ``pending`` in release 2.1) and the FIFO
+write pointer (``write_binary``, ``write_gray``). The core registers are all
+registers on the core tree: the calendar with the ``liu_*`` output register,
+the writer, the loop filter, the fill monitor, the decoder, the pop
+register, the configuration table, the FIFO read pointer and the
+synchronizers ``u_write_sync``, ``u_overflow_sync``,
+``u_core_line_reset_sync`` and ``u_core_reset``, and in release 2.1
+``overflow_seen`` and the alarm ``fifo_overflow`` of ``in_port``. Their
 reset value is 0 (every slot idle, every alarm clear), except for
 ``wptr_write`` (1) and ``lane_mask`` (``2'b11``) in the writer,
 ``next_select`` (``2``) in the calendar and ``jobs_left`` (128) in the loop
 filter. No reset clears the 16 FIFO words, ``u_ready_sync``, ``u_read_sync``,
-``u_line_reset_sync`` or ``u_line_core_reset_sync``. The last two are not
-used in test mode.
+``u_overflow_ack_sync`` (release 2.1), ``u_line_reset_sync`` or
+``u_line_core_reset_sync``. The last two are not used in test mode.
 
 .. list-table:: ``rst_core_n`` low alone, ``test_mode`` 1, ``scan_en`` 0
    :header-rows: 1
@@ -499,8 +674,9 @@ used in test mode.
      - reset value at the fall, without a clock edge
    * - line registers
      - 0 at edge 1 and at every edge while the pin is low
-   * - ``u_ready_sync``, ``u_read_sync``
-     - 0 at edge 2, following ``core_ready`` and the cleared read pointer
+   * - ``u_ready_sync``, ``u_read_sync``, ``u_overflow_ack_sync``
+     - 0 at edge 2, following ``core_ready``, the cleared read pointer and
+       the cleared ``overflow_seen``
    * - FIFO words
      - kept, and not written from the fall on
    * - SRAMs
@@ -534,7 +710,16 @@ outputs stay 0, because every slot is idle until a set type packet arrives.
        ``expected`` index
      - 0 at edge 3 and at every edge while the flush is high
    * - ``u_write_sync``, ``u_overflow_sync``
-     - 0 at edge 3, following the cleared write pointer and alarm
+     - 0 at edge 3, following the cleared write pointer and overflow flag
+   * - ``fifo_overflow`` (release 2.1)
+     - 0 at edge 3 and at every edge through edge 2 after the rise, while
+       ``line_active`` is 0
+   * - ``overflow_seen`` (release 2.1)
+     - 0 at edge 4, following ``u_overflow_sync``
+   * - ``u_overflow_ack_sync`` (release 2.1)
+     - 0 at edge 6, following ``overflow_seen``. It may still be high when
+       the line side leaves reset, and an overflow then would be kept
+       pending, not lost
    * - ``u_read_sync``
      - 0 at edge 5, following the cleared read pointer
    * - FIFO words
@@ -551,9 +736,9 @@ it at edge 2 or before. A packet whose check byte was not taken by edge 2 is
 dropped without an alarm. The writer takes at most one word every four
 cycles, so the words of a backlog that it has not reached by edge 3 are
 lost. No beat is lost when the input has been quiet for the 128 ``clk_scan``
-cycles before edge 1. The core's copy of the FIFO overflow
-alarm is 0 from edge 3, so a report captured after edge 3 shows it clear
-unless the FIFO overflows again.
+cycles before edge 1. The FIFO overflow alarm is 0 from edge 3 in every
+release, so a report captured after edge 3 shows it clear unless the FIFO
+overflows again.
 
 When the pin rises, edge 1 takes ready into ``accepting`` again and the beat
 sampled at edge 2 is the first that is accepted. The flush ends after edge
@@ -594,7 +779,12 @@ Requests that meet
      - the data beat goes; the status beat waits for a free cycle
    * - FIFO
      - full when a beat arrives
-     - the beat is dropped and the FIFO overflow alarm is set
+     - the beat is dropped and the FIFO overflow alarm is set (section FIFO
+       overflow alarm)
+   * - FIFO overflow alarm
+     - clear alarms takes effect, and an overflow sets the alarm, same edge
+     - the alarm is set (release 2.1). A report captured at that edge shows
+       it as it stood before
    * - slip or overflow alarm of an entry
      - clear alarms takes effect, and a visit of the entry that is not captured flags a slip, same edge
      - each alarm ends as that visit alone would set it from 0: the slip alarm is set, and the overflow alarm is set only for an overflow slip
@@ -609,10 +799,10 @@ Requests that meet
      - the report shows the alarm as it stood before that edge, and it is clear after it
    * - status request waiting for a slot
      - clear alarms for the same slot
-     - the request keeps waiting. A capture after the clear's edge reports the slip, overflow and configuration error alarms set since then, and the FIFO overflow alarm as it stands. A capture at that edge is as in the row above
+     - the request keeps waiting. A capture after the clear's edge reports the slip, overflow and configuration error alarms set since then, and the FIFO overflow alarm set since then in release 2.1, or as it stands in releases 1.1 and 2.0. A capture at that edge is as in the row above
    * - clear alarms
      - core reset, line reset
-     - a core reset clears every alarm. A clear whose check byte the decoder had not yet taken when either reset reached the core is discarded without an alarm, like any cut packet, and one taken before that is applied
+     - a core reset clears every alarm, and either reset clears the FIFO overflow alarm. A clear whose check byte the decoder had not yet taken when either reset reached the core is discarded without an alarm, like any cut packet, and one taken before that is applied
 
 Timing at the ports
 -------------------

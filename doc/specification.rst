@@ -145,7 +145,9 @@ configuration, positive justification, negative justification, tag and byte)
 and is pushed at the next edge. The FIFO holds 16 words in flip-flops with one
 clock gate per word, and its 5-bit Gray pointers cross through two flops per
 bit. A word that finds the FIFO full is dropped and sets the FIFO overflow
-alarm, which crosses to the core through a ``sync_2ff``.
+flag, which crosses to the core through a ``sync_2ff``. Up to release 2.0
+that flag is the alarm, and in release 2.1 the core keeps the alarm (section
+FIFO overflow clear).
 
 The core side pops the next word into an output register whenever that
 register is empty or is emptied in the same cycle. A configuration word goes
@@ -517,7 +519,8 @@ ready is high throughout, and that register delays the first accepted beat to
 the fourth edge as after a core reset.
 
 The crossings are the FIFO's Gray pointers (one each way), the ready flag
-(core to line), the FIFO overflow alarm (line to core) and the two resets.
+(core to line), the FIFO overflow flag (line to core), in release 2.1 its
+acknowledge (core to line), and the two resets.
 The FIFO words themselves are held data, read only after the write pointer
 that covers them has crossed.
 
@@ -1138,3 +1141,95 @@ plain flip-flops, SRAMs as black boxes) gives 256,855 um2 of cells against
      - 12,170 um2
      - 11,138 um2
      - -1,032 um2
+
+FIFO overflow clear
+-------------------
+
+Release 2.1 keeps the function of 2.0, except that every applied clear
+alarms packet also clears the FIFO overflow alarm (interface specification,
+section FIFO overflow alarm). Up to 2.0 the alarm is the line side's sticky
+flag as ``u_overflow_sync`` delivers it, so only a reset can clear it.
+
+The clear is decided on ``clk_core`` and the overflow happens on
+``clk_line``, so the change crosses clocks. The FIFO overflows only while
+the core takes no words (the testbench holds ``clk_core`` to make it), and
+when the clock returns the queued configuration bytes are decoded one per
+cycle. Two simple schemes fail there. A clear carried to ``clk_line`` as a toggle
+loses two clears decoded four cycles (34.8 ns) apart, because the toggle can
+be back before the next ``clk_line`` edge, and a status request decoded right
+behind a clear is captured before the flag's fall has come back (a round
+trip of 120 to 190 ns). A line flag turned into an event toggle loses an
+even number of overflowing pushes made while ``clk_core`` is held, since the
+core samples nothing until the clock returns, and the toggle's return to 0
+at a line reset reads as a new event (design review, section Release 2.1:
+FIFO overflow clear).
+
+So we keep the sticky alarm in the core, where a clear acts at its own edge
+and a later report sees it, and carry overflow events from the line side as
+a flag that is held until the core acknowledges it. The registers, in
+``u_in_port``, take these values at each edge outside reset, where
+``push && full`` is a word that finds the FIFO full:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock, reset
+     - next value
+   * - ``u_line_input.overflow`` (the flag)
+     - ``clk_line``, line reset
+     - ``!overflow_ack && (overflow || pending || (push && full))``
+   * - ``u_line_input.pending``
+     - ``clk_line``, line reset
+     - ``overflow_ack && (pending || (push && full))``
+   * - ``u_overflow_ack_sync`` (output ``overflow_ack``)
+     - ``clk_line``, none
+     - ``overflow_seen`` through two stages
+   * - ``u_overflow_sync`` (output ``overflow_core``)
+     - ``clk_core``, core reset
+     - the flag through two stages
+   * - ``overflow_seen`` (the acknowledge)
+     - ``clk_core``, core reset
+     - ``overflow_core``
+   * - ``fifo_overflow`` (the alarm)
+     - ``clk_core``, core reset
+     - ``line_active && ((overflow_core && !overflow_seen) || (fifo_overflow && !clear_alarms))``
+
+A rise of ``overflow_core`` that ``overflow_seen`` has not yet followed is
+one event, and it sets the alarm at the third core edge after the flag rose.
+The event term wins over the clear, because an overflow that meets a clear
+at one edge is the newer of the two. Once the acknowledge is back on the
+line side the flag falls, and it stays low until the acknowledge has fallen
+too, so the core sees every rise as a steady level. An overflow while the
+flag is up merges into it. One that comes while the acknowledge is high
+cannot merge, because the core may already have taken the flag and cleared
+the alarm since, so ``pending`` keeps it and raises the flag again once the
+acknowledge has fallen. With ``clk_core`` running, the flag stays up for
+three ``clk_line`` cycles and a whole handshake takes six. While
+``clk_core`` is held the acknowledge cannot change, so any number of overflowing pushes
+merge into one flag. The alarm is set at the third edge after the clock
+returns, before the core can decode any byte pushed during the hold.
+
+Either reset clears the alarm, and no reset sets it. The alarm is held
+clear while ``line_active`` is low, so a line reset clears it within three core edges, and the flag's
+own clear at ``clk_line`` edge 3 is a fall, which is no event. A core reset
+clears the synchronizer, the acknowledge and the alarm at once, and the line
+side, which samples ``rst_core_n`` too, clears the flag and ``pending`` at its
+edge 3, inside the four ``clk_line`` cycles of the minimum reset. The
+acknowledge synchronizer has no reset, like the other synchronizers into
+``clk_line``, and follows ``overflow_seen`` down.
+
+The change adds five flip-flops (``pending``, two acknowledge stages,
+``overflow_seen`` and the alarm register behind ``u_overflow_sync``) and a
+few gates, and one crossing, the acknowledge from ``clk_core`` to
+``clk_line``. The flag and the acknowledge are declared to sign-off as
+two-flop synchronizer crossings, because each is a level that changes only
+after the other side has followed its last change and then holds. Both
+paths fall under the existing 8.70 ns maximum delay between the two clocks,
+so the constraints do not change.
+
+Layout of release 2.1
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is a metal-only change of the routed 2.0 database, in which the
+new registers and gates are spare cells of 2.0 connected in metal.
