@@ -1232,4 +1232,60 @@ Layout of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.1 is a metal-only change of the routed 2.0 database, in which the
-new registers and gates are spare cells of 2.0 connected in metal.
+new registers and gates are spare cells of 2.0 connected in metal. No cell
+is added, removed, resized or moved, so the base layers, the pins and the
+outline are those of 2.0. ``flow/fifo_clear/eco.tcl`` finds every object by
+query and stops if the 2.0 netlist differs from what it expects.
+
+The line-side logic lies with the FIFO in the east of the middle band
+(x = 1,950 to 2,250 um), not in the input channel, so its islands are the
+ones nearest the line flag. Five islands are used, each for one flip-flop
+and some of its gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - island
+     - flip-flop
+     - gates
+     - clock leaf
+   * - ``spare_16``
+     - ``pending``
+     - the pending flag's next state, and the reset and pending term of the line flag
+     - line, free-running
+   * - ``spare_17``
+     - acknowledge, first stage
+     - the line flag's next state
+     - line, free-running
+   * - ``spare_18``
+     - acknowledge, second stage
+     - none
+     - line, free-running
+   * - ``spare_15``
+     - ``overflow_seen``
+     - the overflow event
+     - core, free-running
+   * - ``spare_09``
+     - the alarm
+     - the clear and the line reset term
+     - core, free-running
+
+Each used flip-flop takes its clock from the nearest free-running leaf of
+its domain with fewer than eight sinks, so that the kit's fanout limit
+holds. The core ones take the core reset from the nearest reset net with
+room, and the line ones keep their reset pins tied, since the line domain
+resets through D. Every used flip-flop takes its scan enable from a net of
+the scan enable's buffer tree with room and joins a chain of its own
+domain: the line ones follow the line flag on chain 0, the acknowledge
+follows the core's synchronizer, and the alarm joins the nearest core link
+away from any synchronizer. The alarm register drives the net that the
+status report reads, which the synchronizer's second stage drove in 2.0.
+
+Where it has a choice, the ECO connects only to nets without wires above
+Metal3, and the nets whose pins change are routed globally on Metal2 and
+Metal3. The detailed router still rewrites several hundred neighbouring
+nets where it repairs the released wires that it reads back, so Via3,
+Metal4, Via4 and Metal5 change as well; TopMetal1, TopMetal2 and their vias
+do not (``runs/eco-04-fifo-clear.rst``). The clock trunk nets are routed
+again from their guides, as in the ECO of release 1.1, since their wires
+read back by the router lose parasitics in extraction.

@@ -9,14 +9,16 @@ odb = "build/flow/results/ihp-sg13g2/dsync/fifo_clear/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/dsync/fifo_clear/6_final.gds"
 
 # New metal on the 2.0 base layers
-# Via3 is held with the layers above it: every Via3 cut lands on Metal4, so
-# a Via3 that changed under unchanged Metal4 would change what a Metal4 wire
-# connects, and the Via3 mask would still be a new mask.
+# The ECO aimed to change Metal1 to Metal3 and their vias only. Three
+# attempts changed Via3 to Metal5 as well (runs/eco-04-fifo-clear.rst):
+# the net that the status report reads changes its driver, so its old
+# wire on Metal4 and Metal5 cannot stay. The top metals and their vias are
+# held.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/dsync/power/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 2.1 reconnects spare cells of release 2.0 on Metal1 to Metal3 and their vias only, so the chip takes it as new masks for those layers on the 2.0 base layers"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 2.1 reconnects spare cells of release 2.0 in metal only, so the chip takes it as new masks from Metal1 to Metal5 on the 2.0 base layers, with the top metals unchanged"
 
 # Goals of the ECO: spare cells only, so no cell of 2.0 is added, removed,
 # resized or moved
@@ -36,11 +38,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# A first bound on the nets that the reconnection and the router's
-# neighbours touch, until the first ECO gives their count
+# Nets rerouted: the 48 nets whose pins change, the clock trunk nets that
+# are routed again from their guides, and the neighbours that the detailed
+# router rewrites where it repairs the released wires that it reads back
+# (657 in all on the first database of this configuration)
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 700
 
 [[mode]]
 name = "func"

@@ -558,23 +558,6 @@ puts "ECO: [$alarm getName] on the chain between [[[driver $alarm_scan_in] getIn
 
 foreach inst $freed { $inst setDoNotTouch 1 }
 
-# Tie nets left without loads lose their cell's output
-foreach prefix $used_islands {
-    foreach role {high low_0 low_1} {
-        set net [$block findNet ${prefix}_$role]
-        if {$net ne "NULL" && ![llength [loads $net]]} {
-            dict set changed [$net getName] 1
-            set tie [[driver $net] getInst]
-            $tie setDoNotTouch 0
-            odb::dbNet_destroy $net
-            $tie setDoNotTouch 1
-        }
-    }
-}
-foreach name [dict keys $changed] {
-    if {[$block findNet $name] eq "NULL"} { dict unset changed $name }
-}
-
 # Loads added to nets of the release, with the worst setup slack through
 # each net that gains a load
 estimate_parasitics -placement
