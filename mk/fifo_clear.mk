@@ -33,23 +33,20 @@ $(FIFO_CLEAR_SOURCE)/applied: $(FIFO_CLEAR_STAMPS)/source
 	test -z "$$(find $(FIFO_CLEAR_SOURCE) -name '*.rej' -o -name '*.orig')"
 	touch $@
 
-# Synthesis of the patched RTL with the settings of 2.0. Inside a make of
-# the variant, the stamp is the Makefile's own, with these inputs.
+# Synthesis of the patched RTL with the settings of 2.0, in a make of the
+# variant, whose stamp then holds the patched RTL and these settings
 ifeq ($(FLOW_VARIANT),$(FIFO_CLEAR_VARIANT))
 SYNTH_INPUTS += flow/power/config.mk
 $(FLOW_STAMPS)/synth: $(FIFO_CLEAR_SOURCE)/applied
-else
-$(FIFO_CLEAR_STAMPS)/synth: $(FIFO_CLEAR_SOURCE)/applied FORCE
-	$(call stamp,$(FIFO_CLEAR_RTL) flow/config.mk flow/synth.mk flow/power/config.mk constraints/flow.sdc constraints/func.sdc)
-endif
 
-$(FIFO_CLEAR_RESULTS)/1_2_yosys.v: $(FIFO_CLEAR_STAMPS)/synth
-	$(ORFS) FLOW_VARIANT=$(FIFO_CLEAR_VARIANT) DESIGN_CONFIG=$(POWER_CONFIG) VERILOG_FILES="$(FIFO_CLEAR_RTL)" \
-		do-yosys-canonicalize do-yosys
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth
+	$(ORFS) do-yosys-canonicalize do-yosys
+endif
 
 .PHONY: fifo-clear-source fifo-clear-synth fifo-clear-bench
 fifo-clear-source: $(FIFO_CLEAR_SOURCE)/applied
-fifo-clear-synth: $(FIFO_CLEAR_RESULTS)/1_2_yosys.v
+fifo-clear-synth: $(FIFO_CLEAR_SOURCE)/applied
+	$(FIFO_CLEAR_MAKE) $(FIFO_CLEAR_RESULTS)/1_2_yosys.v
 
 fifo-clear-bench: $(FIFO_CLEAR_SOURCE)/applied
 	signoff run signoff/dsync_$(FIFO_CLEAR_VARIANT).toml --only lock,design,bench --out $(SIGNOFF_BUILD)/fifo-clear-bench

@@ -49,3 +49,7 @@ ci-09,1df7a01,global placement,,,,,,,,".ci/run on a fresh clone with an empty HO
 signoff-14,d13c6aa,final,0.059,0.000,0.074,0,0,414505,,"make signoff SIGNOFF_FLAGS=--release from a clean clone: 1.0 and 1.1 rebuilt byte for byte, 2.0 database 261186cb; SIGNOFF PASS dsync, dsync_clear_alarms and dsync_power, every own check and the power count passed; 142 minutes"
 signoff-15,12755d3,final,0.059,0.000,0.074,0,0,414505,,"make signoff SIGNOFF_FLAGS=--release from a clean clone with the extended test patch: databases as in signoff-14; SIGNOFF PASS dsync, dsync_clear_alarms and dsync_power (mutants of 2.0 27 of 30), every own check and the power count passed; 131 minutes"
 ci-10,d552a0d,global placement,,,,,,,,".ci/run on a fresh clone with an empty HOME, with the extended test patch: 7 passed, 0 failed in 14.3 minutes"
+eco-04-1,60d319a,final,,,,0,0,,,"2.1 metal-only ECO attempt 1, working tree after 60d319a: stock incremental route over the whole database; 0 router violations; 643 nets rewritten; Metal4 929.6 um2 and Metal5 507.3 um2 changed; six clock-trunk drivers without parasitics"
+eco-04-2,60d319a,final,,,,0,0,,,"2.1 attempt 2, working tree: changed nets routed globally on Metal2 and Metal3, taps without upper wires where there is a choice; 2,803 router violations in the first pass, 0 at the end; 640 nets rewritten; Metal4 910.7 um2 and Metal5 436.1 um2 changed"
+eco-04-3,26459cc,final,,,,0,6,,,"2.1 attempt 3, scratch session: kept nets made special, the 48 changed nets routed alone on Metal1 to Metal3; Metal4 35.3 um2 and Metal5 218.8 um2 changed; six new violations against the router's checker; not clean, not in the flow"
+eco-04,26459cc,final,0.056,0.000,0.072,0,0,414505,,"2.1 release database 33a099c9 (make fifo-clear): attempt 2 with the clock trunks routed again; 657 nets rerouted; Metal1 to Metal5 and Via1 to Via4 changed, top metals held; no cell added, removed, resized or moved"

@@ -138,8 +138,8 @@ reason = "FIFO words, written on the line side and read by the core only after t
 
 # Mutants
 # The draw comes from line_input and in_port, the two modules that the
-# patch changes. The others are as in release 1.0 or 2.0, whose sign-off
-# ran their mutants.
+# patch changes, and from the top, which sign-off does not let us keep. The
+# others are as in release 1.0 or 2.0, whose sign-off ran their mutants.
 
 [[mutants.keep]]
 module = "sync_2ff"
@@ -207,10 +207,6 @@ reason = "unchanged since release 2.0, whose sign-off ran its mutants"
 
 [[mutants.keep]]
 module = "loop_filter"
-reason = "unchanged since release 2.0, whose sign-off ran its mutants"
-
-[[mutants.keep]]
-module = "dsync"
 reason = "unchanged since release 2.0, whose sign-off ran its mutants"
 
 # The survivors of release 2.0 are not drawn here. Their reasons stand with

@@ -17,11 +17,15 @@ power on the workload down from 26.6 mW, with the same ports, pins and
 outline, so that it drops into the chip in place of 1.1. It enables the
 SRAM lookup reads only for visits whose words are used, puts the registers
 that hold their value behind clock gates, builds the clock tree for power,
-and adds spare-cell islands for a later metal-only change.
+and adds spare-cell islands for a later metal-only change. Release 2.1 is
+that change: every applied clear alarms packet now clears the FIFO overflow
+alarm too, built from spare cells of 2.0 in metal only, on 2.0's base
+layers, pins and outline.
 
-![routed layout of release 2.0, spare islands in red](runs/power-02.png)
+![routed layout of release 2.1, the used spare islands in red](runs/eco-04.png)
 
-Releases 1.0, 1.1 and 2.0 are signed off. Release 2.0 is commit 12755d3.
+Releases 1.0, 1.1 and 2.0 are signed off; release 2.1 is built and not
+yet signed off (section Release 2.1). Release 2.0 is commit 12755d3.
 Its clean `make signoff SIGNOFF_FLAGS=--release` (signoff-15,
 `runs/signoff-15.rst`) rebuilt the 1.0 and 1.1 databases byte for byte
 (SHA-1 856b132c and ef0d94fb), built 2.0 from synthesis (SHA-1 261186cb),
@@ -38,28 +42,28 @@ ef0d94fb) and those of 1.0 from signoff-10 (commit 992e05b), whose
 databases signoff-13 to signoff-15 rebuilt unchanged. Our own scripts give
 the figures that the command does not measure.
 
-| target | specification | release 2.0 | release 1.1 | release 1.0 | source |
-|---|---|---|---|---|---|
-| power on the workload, typical corner | 23.0 mW at most (2.0) | 12.94 mW | 26.6 mW | 26.5 mW | signoff |
-| own total: SRAMs per access and sign-off's cells | 23.0 mW at most (2.0) | 18.15 mW (SRAMs 10.37) | 30.06 mW |  | `make power-count` |
-| slew, capacitance, fanout (slow corner) | Liberty's limits | met | met; worst 278.1 fF | met; worst 278.1 fF | signoff |
-| clock-pin slew, typical corner | 150 ps at most | 96.1 ps | met | met | signoff |
-| clk_core setup, slow corner, extracted, func | 8.70 ns, slack 0 or more | +0.059 ns | +0.403 ns | +0.384 ns | signoff |
-| setup, slow corner, shift | slack 0 or more | +16.588 ns | +17.054 ns | +17.039 ns | signoff |
-| hold, fast corner, func and shift | 0 or more | +0.074 ns | +0.066 ns | +0.059 ns | signoff |
-| insertion delay, clk_core and clk_line, slow, final | 2.7 ns at most | 2.480 and 1.449 ns (func), 2.518 and 2.187 ns (shift) | 2.355 and 1.384 ns (func), 2.392 and 2.131 ns (shift) | 2.347 and 1.381 ns (func), 2.385 and 2.138 ns (shift) | `make check-clocks-final` |
-| insertion delay after the tree, estimated | 2.7 ns at most | 2.647 ns (func), 2.688 ns (shift) | met | met | `make check-clocks-cts` |
-| arrival spread, clk_core and clk_line, slow | 0.8 ns and 0.5 ns at most | 0.325 and 0.144 ns | 0.341 and 0.143 ns | 0.339 and 0.141 ns | `make check-clocks-final` |
-| skew schedule, planned against measured | within 100 ps | largest -0.095 ns | largest +0.082 ns | largest -0.091 ns | `runs/skew_schedule.rst` |
-| hold-buffer area, fast corner | under 8% of cell area | 463 buffers, 1.84% | 434 buffers, 1.69% | 434 buffers, 1.71% | `runs/hold_buffers.rst` |
-| static IR drop, worst rail | 3% at most | 0.067% | 0.064% | 0.064% | signoff |
-| starting utilization (cells over core less SRAMs) | 52% | 51.3% (4,314 um2 under the ceiling) | as 1.0 | 51.3% | `make check-floorplan` |
-| die area, 4:1 | 1,465,000 um2 at most | 2,419.20 x 604.80 um, 1,463,132 um2, pins and outline of 1.1 | 1,463,132 um2 | 1,463,132 um2 | signoff |
-| calendar service, longest visit interval | 128 cycles at most | 128 | 128 | 128 | bench `workload` |
-| slips at full load, 3-bit beats | 0 slips | 0 slips, 6,504 beats | 0 slips, 6,504 beats | 0 slips, 6,504 beats | bench `workload` |
-| DRC, LVS, antennas, routing | clean | clean | clean | clean | signoff |
-| cells | 28,000 planned | 13,898 after synthesis | 14,223 | 13,961 | signoff |
-| spare cells | about 1% of the cell area | 20 islands, 220 cells, 3,338 um2 (0.99%) |  |  | `make check-floorplan` |
+| target | specification | release 2.1 | release 2.0 | release 1.1 | release 1.0 | source |
+|---|---|---|---|---|---|---|
+| power on the workload, typical corner | 23.0 mW at most (2.0) | 12.96 mW | 12.94 mW | 26.6 mW | 26.5 mW | signoff |
+| own total: SRAMs per access and sign-off's cells | 23.0 mW at most (2.0) | OWN_TOTAL | 18.15 mW (SRAMs 10.37) | 30.06 mW |  | `make power-count` |
+| slew, capacitance, fanout (slow corner) | Liberty's limits | met | met | met; worst 278.1 fF | met; worst 278.1 fF | signoff |
+| clock-pin slew, typical corner | 150 ps at most | 96.1 ps | 96.1 ps | met | met | signoff |
+| clk_core setup, slow corner, extracted, func | 8.70 ns, slack 0 or more | +0.056 ns | +0.059 ns | +0.403 ns | +0.384 ns | signoff |
+| setup, slow corner, shift | slack 0 or more | +16.585 ns | +16.588 ns | +17.054 ns | +17.039 ns | signoff |
+| hold, fast corner, func and shift | 0 or more | +0.072 ns | +0.074 ns | +0.066 ns | +0.059 ns | signoff |
+| insertion delay, clk_core and clk_line, slow, final | 2.7 ns at most | 2.482 and 1.451 ns (func), 2.520 and 2.187 ns (shift) | 2.480 and 1.449 ns (func), 2.518 and 2.187 ns (shift) | 2.355 and 1.384 ns (func), 2.392 and 2.131 ns (shift) | 2.347 and 1.381 ns (func), 2.385 and 2.138 ns (shift) | `make check-clocks-final` |
+| insertion delay after the tree, estimated | 2.7 ns at most | 2.0's tree | 2.647 ns (func), 2.688 ns (shift) | met | met | `make check-clocks-cts` |
+| arrival spread, clk_core and clk_line, slow | 0.8 ns and 0.5 ns at most | 0.326 and 0.144 ns | 0.325 and 0.144 ns | 0.341 and 0.143 ns | 0.339 and 0.141 ns | `make check-clocks-final` |
+| skew schedule, planned against measured | within 100 ps | largest -0.097 ns | largest -0.095 ns | largest +0.082 ns | largest -0.091 ns | `runs/skew_schedule.rst` |
+| hold-buffer area, fast corner | under 8% of cell area | 463 buffers, 1.84% | 463 buffers, 1.84% | 434 buffers, 1.69% | 434 buffers, 1.71% | `runs/hold_buffers.rst` |
+| static IR drop, worst rail | 3% at most | 0.067% | 0.067% | 0.064% | 0.064% | signoff |
+| starting utilization (cells over core less SRAMs) | 52% | 2.0's cells | 51.3% (4,314 um2 under the ceiling) | as 1.0 | 51.3% | `make check-floorplan` |
+| die area, 4:1 | 1,465,000 um2 at most | 2.0's outline, pins and base layers | 2,419.20 x 604.80 um, 1,463,132 um2, pins and outline of 1.1 | 1,463,132 um2 | 1,463,132 um2 | signoff |
+| calendar service, longest visit interval | 128 cycles at most | 128 | 128 | 128 | 128 | bench `workload` |
+| slips at full load, 3-bit beats | 0 slips | 0 slips, 6,504 beats | 0 slips, 6,504 beats | 0 slips, 6,504 beats | 0 slips, 6,504 beats | bench `workload` |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean | clean | signoff |
+| cells | 28,000 planned | 13,909 after synthesis; no cell added | 13,898 after synthesis | 14,223 | 13,961 | signoff |
+| spare cells | about 1% of the cell area | 18 used (5 flip-flops, 13 gates), 202 left | 20 islands, 220 cells, 3,338 um2 (0.99%) |  |  | `make check-floorplan` |
 
 The design has one flat level, so there is no flat timing across a
 hierarchy to run. No intentional clock offset was built. The IR-drop
@@ -122,6 +126,48 @@ Open and weak, kept from earlier releases or found here:
   take 2.0's settings; the power variant follows the 1.1 database by its
   hash instead, so the chain never does this.
 
+## Release 2.1
+
+Release 2.1 makes every applied clear alarms packet clear the FIFO overflow
+alarm as well, which before only a reset cleared (interface specification,
+section FIFO overflow alarm). The core now keeps the alarm, so a clear acts
+at its own edge, and the line side holds its overflow flag until the core's
+acknowledge comes back. An overflow while the acknowledge is high is kept
+pending and raises the flag again, and either reset clears the alarm while
+none sets it. The RTL and test changes are `eco/fifo_clear_rtl.patch` and
+`eco/fifo_clear_tb.patch`, applied after 2.0's patches to a copy under
+`build/release/fifo_clear`.
+
+It is a metal-only ECO on 2.0's final database (`flow/fifo_clear/eco.tcl`,
+`mk/fifo_clear.mk`, `runs/eco-04-fifo-clear.rst`). Five spare islands of
+2.0 give five flip-flops and 13 gates, each flip-flop on a free-running
+leaf of its domain's tree with room, on a reset and scan-enable net with
+room, and in a scan chain of its domain. `signoff/dsync_fifo_clear.toml`
+holds the layout to 2.0's final database (ports, pins, pin order, outline,
+placement and base layers), with no cell added, removed, resized or moved,
+and the patched netlist as `files.synth`.
+
+| figure | value |
+|---|---|---|
+| cells added, removed, resized, moved | 0, 0, 0, 0 | 13,909 after synthesis; no cell added |
+| spare cells used | 5 flip-flops and 13 gates of `spare_09` and `spare_15` to `spare_18` | 18 used (5 flip-flops, 13 gates), 202 left |
+| nets rerouted (sign-off's count) | 657 |
+| setup, func, slow, 2.0 and 2.1 | +0.059 and +0.056 ns |
+| hold, fast, 2.0 and 2.1 | +0.074 and +0.072 ns |
+| power on the workload | 12.94 and 12.96 mW | 12.96 mW |
+| masks changed | Metal1 to Metal5 and Via1 to Via4; TopMetal1, TopMetal2 and their vias held |
+
+The plan was to change Metal1 to Metal3 and their vias only. Three
+attempts did not hold Metal4 and Metal5 (`runs/eco-04-fifo-clear.rst`).
+The net that the status report reads takes a new driver and ran about
+1,000 um on Metal4 and Metal5 in 2.0, so its old wire cannot stay, and the
+detailed router rewrites several hundred neighbouring nets where it repairs
+the released wires that it reads back. Routing the changed nets alone in a
+session that holds every other wire (attempt 3) cut the change on Metal4
+from 824 to 35 um2 and on Metal5 from 437 to 219 um2, but it did not reach
+a clean database. So the release goes on with the base layers held, and
+the four masks from Via3 to Metal5 are a listed miss.
+
 ## Release 2.0
 
 Release 2.0 is commit 12755d3, signed off in signoff-15, whose clean
@@ -130,7 +176,7 @@ keeps the function of 1.1 and lowers the power on the workload, as the
 specification's section Power describes:
 
 | measure | own count | sign-off | area |
-|---|---|---|---|
+|---|---|---|---|---|
 | SRAM lookup reads only on visits whose words are used, with the idle-slot status exception (`eco/power_rtl.patch`) | SRAMs 13.30 to 10.37 mW | macro 9.85 to 5.16 mW | in the patch's -1,755 um2 |
 | 32 clock gates of the existing kind on 1,416 registers that hold their value (`eco/power_rtl.patch`) | as sign-off | sequential 8.18 to 2.74 mW | in the patch's -1,755 um2 |
 | tree built for power: `sg13g2_buf_4` leaves, `sg13g2_buf_8` levels 300 um apart, no dummy loads, wide gates split, late gates lifted, a buffer beside the line clock mux (`flow/power/`) | as sign-off | clock 6.97 to 3.57 mW | tree 17,100 um2 against 31,800 (estimate on 1.0's placement) |
@@ -187,9 +233,9 @@ it, as the specification's section Floorplan describes
 `runs/eco-03-clear-alarms.rst` for attempt 7, the release):
 
 | figure | value |
-|---|---|
+|---|---|---|
 | register inputs changed, registers added | 266, 1 |
-| cells added, removed, resized, moved | 1,201, 814, 3, 0 |
+| cells added, removed, resized, moved | 1,201, 814, 3, 0 | 13,909 after synthesis; no cell added |
 | nets rerouted (sign-off's count) | 3,186 |
 | setup, func, slow, before and after | +0.384 and +0.403 ns |
 | hold, fast, before and after | +0.059 and +0.066 ns |
@@ -282,16 +328,20 @@ command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts
 `patch`, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
-|---|---|
-| `make ci` | the test command of CI: sign-off of the sources, bench, coverage and mutants of 1.0, the benches of 1.1 and 2.0 on their patched copies, the mutant-92 proof, the flow through global placement, early sign-off and the floorplan check |
+|---|---|---|
+| `make ci` | the test command of CI: sign-off of the sources, bench, coverage and mutants of 1.0, the benches of 1.1, 2.0 and 2.1 on their patched copies, the mutant-92 proof, the flow through global placement, early sign-off and the floorplan check |
 | `make gds` | the 1.0 database and GDS under `build/flow/results/ihp-sg13g2/dsync/base` |
 | `make release` | the ECO of 1.1 on it, to GDS, in the variant `clear_alarms` |
 | `make release-bench` | the bench of 1.1 on the patched copy through `signoff` |
 | `make power` | release 2.0 from synthesis to GDS in the variant `power` (builds 1.1 first) |
 | `make power-bench`, `make power-count` | the bench of 2.0 on its patched copy through `signoff`; the own SRAM count beside sign-off's power |
 | `make power-recover` | sizing recovery on the routed 2.0 database, in a stage of its own |
-| `make views` | GDS, LEF, Liberty of both modes, netlist, SPEF and SDC of 2.0 under `build/views` |
-| `make signoff` | the three releases from scratch: flow, ECO, views, our own checks and each sign-off configuration |
+| `make fifo-clear` | release 2.1: the metal-only ECO on the 2.0 database, to GDS, in the variant `fifo_clear` (needs 2.0's database) |
+| `make fifo-clear-bench`, `make fifo-clear-own` | the bench of 2.1 on its patched copy through `signoff`; the views and our own checks of 2.1 |
+| `make fifo-clear-masks`, `make fifo-clear-image` | the masks of 2.1 against 2.0 by XOR, with the top metals held; the layout picture with the used spares marked |
+| `make prove-mutant8`, `make prove-mutant27` | the proofs that mutants 8 and 27 of 2.0 cannot be told apart at their modules' ports |
+| `make views` | GDS, LEF, Liberty of both modes, netlist, SPEF and SDC of 2.1 under `build/views` |
+| `make signoff` | the four releases from scratch: flow, ECOs, views, our own checks and each sign-off configuration |
 | `make bench` | the bench of 1.0 on the RTL through `signoff` |
 | `make prove-mutant92` | the proof that mutant 92 cannot be told apart at the loop filter's ports |
 | `make place`, `make check-floorplan` | the 1.0 flow through global placement, and the floorplan and scan targets on it |
@@ -306,5 +356,5 @@ the committed files.
 - `doc/specification.rst`: the specification, with its floorplan and clocking
 - `doc/interface.rst`: what is seen at the ports, packets, beats and resets
 - `doc/design_review.rst`: the design review findings and what covers them
-- `doc/integration.rst`: notes for chip integration, and what 1.1 and 2.0 changed
+- `doc/integration.rst`: notes for chip integration, and what 1.1, 2.0 and 2.1 changed
 - `runs/`: the table of runs and a record of each run that decided something
