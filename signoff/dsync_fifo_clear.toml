@@ -139,7 +139,8 @@ reason = "FIFO words, written on the line side and read by the core only after t
 # Mutants
 # The draw comes from line_input and in_port, the two modules that the
 # patch changes, and from the top, which sign-off does not let us keep. The
-# others are as in release 1.0 or 2.0, whose sign-off ran their mutants.
+# others are as in release 1.0 or 2.0, whose sign-off ran their mutants;
+# clock_gate and nco_update lie inside kept modules.
 
 [[mutants.keep]]
 module = "sync_2ff"
@@ -151,10 +152,6 @@ reason = "unchanged since release 1.0, whose sign-off ran its mutants"
 
 [[mutants.keep]]
 module = "clock_mux"
-reason = "unchanged since release 1.0, whose sign-off ran its mutants"
-
-[[mutants.keep]]
-module = "clock_gate"
 reason = "unchanged since release 1.0, whose sign-off ran its mutants"
 
 [[mutants.keep]]
@@ -183,10 +180,6 @@ reason = "unchanged since release 1.0, whose sign-off ran its mutants"
 
 [[mutants.keep]]
 module = "config_table"
-reason = "unchanged since release 1.0, whose sign-off ran its mutants"
-
-[[mutants.keep]]
-module = "nco_update"
 reason = "unchanged since release 1.0, whose sign-off ran its mutants"
 
 [[mutants.keep]]

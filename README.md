@@ -87,7 +87,30 @@ sign-off catches 27 of 30 and 16 of 20 mutants of the changed modules), pins and
 outline held to 1.1, the spare islands, the starting area, the clock tree
 with its own checks, and every sign-off check. `tb/pending` is empty.
 
+Release 2.1 adds the clear of the FIFO overflow alarm as a metal-only ECO
+on 2.0's database: the specification and interface with the outcome at
+every boundary, the RTL and test patches (1.1's and 2.0's benches keep
+every test), the ECO as a scripted stage with its own checks, and the
+review's E1 to E5 with their tests. Mutants 8 and 27 of 2.0 are proved
+equivalent at their modules' ports under stated assumptions (`make
+prove-mutant8`, `make prove-mutant27`), and mutant 29 is caught by a check
+in the seed run written from the specification's seeding rules.
+
 Open and weak, kept from earlier releases or found here:
+
+- Release 2.1 changes the masks of Via3, Metal4, Via4 and Metal5 as well as
+  those of Metal1 to Metal3, against the aim of Metal1 to Metal3 only, in
+  three attempts (section Release 2.1). The base layers and the top metals
+  are held.
+- The 2.1 ECO picks a scan-enable or reset net with fewer than eight loads
+  for each flip-flop without counting the picks of the others, so two
+  flip-flops could load one net past eight; in this database every pick
+  is a different net.
+- The bench of 2.1 compiles in about ten minutes, against about three for
+  2.0, because its new runs double the size of the bench's largest C++
+  file under Verilator.
+- Sign-off still counts mutants 8 and 27 of 2.0 as survivors, since it
+  cannot take our proofs in their place.
 
 - Release 2.0 meets setup in func at the slow corner by 0.059 ns, against
   0.333 ns in attempt 4. The worst path ends behind a clock gate that the
@@ -102,17 +125,13 @@ Open and weak, kept from earlier releases or found here:
   `flow/power/recover.tcl`) works on a routed 2.0 database, where it saved
   0.12 mW and 5,835 um2 with every check at sign-off's parasitics clean
   after the reroute, but it is not yet a stage of the 2.0 chain.
-- Mutants of 2.0 that survive: 8 and 27 (probably equivalent: a captured
-  word never reset but loaded before use, and a clock gate opened during
-  reset) and 29 (a stale seed flag on an idle entry). A seed, idle and
-  seed sequence around the idle visit fails on a copy of 29 made by hand
-  in the RTL at offsets -5 and -4, but not on sign-off's mutant, and why
-  was not found. That sequence and the re-seed of slot 38 that catches
-  mutant 28 were both written knowing where the mutant lies. Mutant 19
-  (bit 3 of the captured NCO phase) is caught by a check of every beat of
-  a newly seeded tributary against the nominal word, whose window assumes
-  that a frame's loop-filter sweep ends within 2,000 cycles of the frame's
-  start.
+- Mutant 19 of 2.0 (bit 3 of the captured NCO phase) is caught by a check
+  of every beat of a newly seeded tributary against the nominal word, whose
+  window assumes that a frame's loop-filter sweep ends within 2,000 cycles
+  of the frame's start. The re-seed of slot 38 that catches mutant 28 was
+  written knowing where the mutant lies. Sign-off's mutant 29 changes only
+  the clear of entry 81 in the unrolled loop, where the hand-made copy
+  changed every entry, which is why the first test missed it.
 - In zero-delay simulation a clear always takes effect at the fifth edge,
   so the sixth-edge outcome of a push inside the synchronizer's setup
   window is never exercised; the bench accepts either.
