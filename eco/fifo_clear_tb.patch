@@ -309,7 +309,7 @@ diff -ruN a/tb/dsync_tb.sv b/tb/dsync_tb.sv
 diff -ruN a/tb/fifo_overflow_tests.svh b/tb/fifo_overflow_tests.svh
 --- a/tb/fifo_overflow_tests.svh
 +++ b/tb/fifo_overflow_tests.svh
-@@ -0,0 +1,691 @@
+@@ -0,0 +1,746 @@
 +// Runs of the FIFO overflow alarm and its clear
 +
 +localparam int FILLER_TAG = 120;
@@ -686,6 +686,58 @@ diff -ruN a/tb/fifo_overflow_tests.svh b/tb/fifo_overflow_tests.svh
 +  send_packet(clear_packet(slot));
 +endtask
 +
++// Refused clears leave the alarm set: a bad check byte, bit 7 of byte 1, and each of dmp_tag[6:2]
++// high on each byte
++task automatic refused_clears(int slot);
++  packet_t packet;
++  overflow_held(2, 10.0);
++  send_packet(bad_check_packet(slot));
++  expect_fifo_overflow(slot, 1'b1, "clear with a bad check byte");
++  packet = clear_packet(slot);
++  packet.data[1] = 8'h80 | 8'(slot);
++  packet.data[3] = check_byte(packet.data[0], packet.data[1], packet.data[2]);
++  send_packet(packet);
++  expect_fifo_overflow(slot, 1'b1, "clear with bit 7 of byte 1 set");
++  for (int tag_bit = 2; tag_bit < 7; tag_bit++)
++    for (int index = 0; index < 4; index++) begin
++      packet = clear_packet(slot);
++      packet.tag[index][tag_bit] = 1'b1;
++      send_packet(packet);
++      expect_fifo_overflow(slot, 1'b1, $sformatf("clear with dmp_tag[%0d] high on byte %0d", tag_bit, index));
++    end
++  send_packet(clear_packet(slot));
++endtask
++
++// A positive justification that also raises dmp_cfg, without a byte, between two bytes of a clear.
++// Only dmp_cfg with dmp_valid makes a configuration byte, so it is no byte of the packet even with
++// the index that the packet expects next, and the clear still clears.
++task automatic clear_around_justification(int slot);
++  beat_t beats[$];
++  beat_t beat;
++  longint first;
++  for (int gap = 0; gap < 3; gap++) begin
++    overflow_held(1 + gap, 15.0);
++    beats.delete();
++    add_packet(beats, clear_packet(slot));
++    beat = NO_BEAT;
++    beat.cfg = 1'b1;
++    beat.pjust = 1'b1;
++    beat.tag = 7'(gap + 1);
++    beat.data = 8'hA5;
++    beats.insert(gap + 1, beat);
++    line_hold = 1'b1;
++    @(posedge clk_line);
++    #1.0;
++    first = line_edge + 2;
++    foreach (beats[i])
++      directed[first + i] = beats[i];
++    wait (line_edge == first + beats.size());
++    line_hold = 1'b0;
++    wait_cycles(200);
++    expect_fifo_overflow(slot, 1'b0, $sformatf("clear with a flagged justification after byte %0d", gap));
++  end
++endtask
++
 +task automatic test_fifo_overflow_clear();
 +  trib first[$];
 +  int counts[$] = '{1, 2, 3, 4, 5, 8};
@@ -716,6 +768,9 @@ diff -ruN a/tb/fifo_overflow_tests.svh b/tb/fifo_overflow_tests.svh
 +    clear_in_flight(stage, 1'b0, 1 + stage % 2, 102);
 +    clear_in_flight(stage, 1'b1, 2 - stage % 2, 103);
 +  end
++
++  refused_clears(104);
++  clear_around_justification(105);
 +
 +  // Overflows in the merge window and while the acknowledge is high
 +  for (int phase = 0; phase < 4; phase++) begin
