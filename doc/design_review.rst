@@ -330,7 +330,8 @@ on Metal2 and Metal3, and that the power goal is not affected.
        at once while the line side clears the flag within the minimum reset
        length. The interface states that either reset clears the alarm and
        no reset sets it.
-     - ``fifo_overflow_reset`` (overflow with ``clk_core`` held, a clear,
+     - the ``fifo_overflow_reset`` cases of bench run
+       ``reset_min+fifo_overflow_reset`` (overflow with ``clk_core`` held, a clear,
        then each reset alone and both, in func and with ``test_mode`` high
        outside shift, each followed by a report of FIFO overflow 0)
    * - E2
@@ -344,7 +345,8 @@ on Metal2 and Metal3, and that the power goal is not affected.
      - A used spare flip-flop takes its clock from a free-running leaf of
        its domain with fewer than eight sinks, and that leaf's own
        registers are timed again with the load added.
-     - ``fifo_overflow_idle`` (the clear with the demapper bus idle);
+     - the ``fifo_overflow_idle`` cases of bench run
+       ``line_reset+fifo_overflow_idle`` (the clear with the demapper bus idle);
        sign-off's equivalence and electrical checks on the 2.1 database
    * - E3
      - Two clears and a status request are queued in the FIFO while
@@ -357,7 +359,8 @@ on Metal2 and Metal3, and that the power goal is not affected.
      - high
      - The sticky alarm is kept in the core, where a clear acts at its own
        edge and a following report sees it.
-     - ``fifo_overflow_clear`` (two clears and a status request queued
+     - the ``fifo_overflow_clear`` cases of bench run
+       ``clear_alarms+fifo_overflow_clear`` (two clears and a status request queued
        behind an overflow while ``clk_core`` is held, the status slot
        visited right after the request, back-to-back clears, at several
        ``clk_line`` phases)
@@ -385,7 +388,8 @@ on Metal2 and Metal3, and that the power goal is not affected.
        clock is held give one event. An overflow while the acknowledge is
        high is kept pending and raises the flag again. The interface gives
        the window in which two overflows merge.
-     - ``fifo_overflow_clear`` (odd and even counts of overflowing pushes
+     - the ``fifo_overflow_clear`` cases of bench run
+       ``clear_alarms+fifo_overflow_clear`` (odd and even counts of overflowing pushes
        with ``clk_core`` held, each followed by a report of FIFO overflow
        1; an overflow at each ``clk_line`` edge of the merge and pending
        windows)

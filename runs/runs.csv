@@ -53,3 +53,5 @@ eco-04-1,60d319a,final,,,,0,0,,,"2.1 metal-only ECO attempt 1, working tree afte
 eco-04-2,60d319a,final,,,,0,0,,,"2.1 attempt 2, working tree: changed nets routed globally on Metal2 and Metal3, taps without upper wires where there is a choice; 2,803 router violations in the first pass, 0 at the end; 640 nets rewritten; Metal4 910.7 um2 and Metal5 436.1 um2 changed"
 eco-04-3,26459cc,final,,,,0,6,,,"2.1 attempt 3, scratch session: kept nets made special, the 48 changed nets routed alone on Metal1 to Metal3; Metal4 35.3 um2 and Metal5 218.8 um2 changed; six new violations against the router's checker; not clean, not in the flow"
 eco-04,26459cc,final,0.056,0.000,0.072,0,0,414505,,"2.1 release database 33a099c9 (make fifo-clear): attempt 2 with the clock trunks routed again; 657 nets rerouted; Metal1 to Metal5 and Via1 to Via4 changed, top metals held; no cell added, removed, resized or moved"
+ci-11,6c804cf,global placement,,,,,,,,".ci/run on a fresh clone with an empty HOME, with the 2.1 bench added: 8 passed, 0 failed in 21.6 minutes, at the lowest priority beside signoff-16"
+signoff-16,6c804cf,final,0.056,0.000,0.072,0,0,414505,,"make signoff SIGNOFF_FLAGS=--release from a clean clone of 3816d25, brought to 6c804cf (2.1 files only) during the 2.0 stage: 1.0, 1.1 and 2.0 rebuilt byte for byte, 2.1 database 33a099c9; SIGNOFF PASS dsync, dsync_clear_alarms, dsync_power and dsync_fifo_clear, every own check and both power counts passed (2.1 own total 18.17 mW); 164 minutes"

@@ -24,28 +24,29 @@ layers, pins and outline.
 
 ![routed layout of release 2.1, the used spare islands in red](runs/eco-04.png)
 
-Releases 1.0, 1.1 and 2.0 are signed off; release 2.1 is built and not
-yet signed off (section Release 2.1). Release 2.0 is commit 12755d3.
-Its clean `make signoff SIGNOFF_FLAGS=--release` (signoff-15,
-`runs/signoff-15.rst`) rebuilt the 1.0 and 1.1 databases byte for byte
-(SHA-1 856b132c and ef0d94fb), built 2.0 from synthesis (SHA-1 261186cb),
-and gave SIGNOFF PASS for `dsync`, `dsync_clear_alarms` and `dsync_power`
-with all our own checks passing. The power of 2.0, 12.94 mW by sign-off
-and 18.15 mW in our own count with the SRAMs counted per access, meets the
-23.0 mW goal in both counts.
+Releases 1.0, 1.1, 2.0 and 2.1 are signed off. Release 2.1 is commit
+6c804cf. Its clean `make signoff SIGNOFF_FLAGS=--release` (signoff-16,
+`runs/signoff-16.rst`) rebuilt the 1.0, 1.1 and 2.0 databases byte for byte
+(SHA-1 856b132c, ef0d94fb and 261186cb), built 2.1 from 2.0's database by
+the metal-only ECO (SHA-1 33a099c9), and gave SIGNOFF PASS for `dsync`,
+`dsync_clear_alarms`, `dsync_power` and `dsync_fifo_clear` with all our own
+checks passing. Release 2.1 changes the masks of Metal1 to Metal5 and their
+vias, not only those of Metal1 to Metal3 as planned (section Release 2.1).
+Release 2.0 is commit 12755d3, signed off in signoff-15.
 
 ## Targets and results
 
-Figures of release 2.0 are from signoff-15 (commit 12755d3, SHA-1
-261186cb); those of 1.1 are from signoff-12 (commit 9076aab, SHA-1
-ef0d94fb) and those of 1.0 from signoff-10 (commit 992e05b), whose
-databases signoff-13 to signoff-15 rebuilt unchanged. Our own scripts give
+Figures of release 2.1 are from signoff-16 (commit 6c804cf, SHA-1
+33a099c9); those of 2.0 are from signoff-15 (commit 12755d3, SHA-1
+261186cb), those of 1.1 from signoff-12 (commit 9076aab, SHA-1 ef0d94fb)
+and those of 1.0 from signoff-10 (commit 992e05b), whose databases
+signoff-13 to signoff-16 rebuilt unchanged. Our own scripts give
 the figures that the command does not measure.
 
 | target | specification | release 2.1 | release 2.0 | release 1.1 | release 1.0 | source |
 |---|---|---|---|---|---|---|
 | power on the workload, typical corner | 23.0 mW at most (2.0) | 12.96 mW | 12.94 mW | 26.6 mW | 26.5 mW | signoff |
-| own total: SRAMs per access and sign-off's cells | 23.0 mW at most (2.0) | OWN_TOTAL | 18.15 mW (SRAMs 10.37) | 30.06 mW |  | `make power-count` |
+| own total: SRAMs per access and sign-off's cells | 23.0 mW at most (2.0) | 18.17 mW (SRAMs 10.37) | 18.15 mW (SRAMs 10.37) | 30.06 mW |  | `make power-count` |
 | slew, capacitance, fanout (slow corner) | Liberty's limits | met | met | met; worst 278.1 fF | met; worst 278.1 fF | signoff |
 | clock-pin slew, typical corner | 150 ps at most | 96.1 ps | 96.1 ps | met | met | signoff |
 | clk_core setup, slow corner, extracted, func | 8.70 ns, slack 0 or more | +0.056 ns | +0.059 ns | +0.403 ns | +0.384 ns | signoff |
@@ -111,6 +112,15 @@ Open and weak, kept from earlier releases or found here:
   file under Verilator.
 - Sign-off still counts mutants 8 and 27 of 2.0 as survivors, since it
   cannot take our proofs in their place.
+- Mutants of 2.1 that survive, argued equivalent but not proved: 9 (the
+  alarm never reset: the first core edge inside a reset writes 0, because
+  the line-active flag is held low by the same reset), 12 (the line input's
+  tag register not reset: it is reloaded at every edge and never pushed in
+  reset), 13 (the loop filter's overflow-slip input stuck: it is never read)
+  and 28 (bit 30 of the frequency word into the calendar: it reads bits 19
+  to 0).
+- The model of 2.1 does not cover overflows or clears in test mode, where
+  the bench checks explicit values instead.
 
 - Release 2.0 meets setup in func at the slow corner by 0.059 ns, against
   0.333 ns in attempt 4. The worst path ends behind a clock gate that the
@@ -147,9 +157,11 @@ Open and weak, kept from earlier releases or found here:
 
 ## Release 2.1
 
-Release 2.1 makes every applied clear alarms packet clear the FIFO overflow
-alarm as well, which before only a reset cleared (interface specification,
-section FIFO overflow alarm). The core now keeps the alarm, so a clear acts
+Release 2.1 is commit 6c804cf, signed off in signoff-16, whose clean
+`make signoff` built its database (SHA-1 33a099c9) from 2.0's. It makes
+every applied clear alarms packet clear the FIFO overflow alarm as well,
+which before only a reset cleared (interface specification, section FIFO
+overflow alarm). The core now keeps the alarm, so a clear acts
 at its own edge, and the line side holds its overflow flag until the core's
 acknowledge comes back. An overflow while the acknowledge is high is kept
 pending and raises the flag again, and either reset clears the alarm while
@@ -167,14 +179,25 @@ placement and base layers), with no cell added, removed, resized or moved,
 and the patched netlist as `files.synth`.
 
 | figure | value |
-|---|---|---|
-| cells added, removed, resized, moved | 0, 0, 0, 0 | 13,909 after synthesis; no cell added |
-| spare cells used | 5 flip-flops and 13 gates of `spare_09` and `spare_15` to `spare_18` | 18 used (5 flip-flops, 13 gates), 202 left |
+|---|---|
+| cells added, removed, resized, moved | 0, 0, 0, 0 |
+| spare cells used | 5 flip-flops and 13 gates of `spare_09` and `spare_15` to `spare_18` |
 | nets rerouted (sign-off's count) | 657 |
 | setup, func, slow, 2.0 and 2.1 | +0.059 and +0.056 ns |
 | hold, fast, 2.0 and 2.1 | +0.074 and +0.072 ns |
-| power on the workload | 12.94 and 12.96 mW | 12.96 mW |
+| power on the workload, 2.0 and 2.1 | 12.94 and 12.96 mW |
 | masks changed | Metal1 to Metal5 and Via1 to Via4; TopMetal1, TopMetal2 and their vias held |
+
+The bench of 2.0 passes on the 2.1 copy, with its check of the old
+behaviour (a clear left the FIFO overflow alarm set) changed to the new
+rule. Its new cases run behind three of 2.0's runs, since sign-off allows
+twelve: held `clk_core` with 1 to 8 overflowing pushes, clears and a status
+request queued at 12 `clk_line` phases, the merge and pending windows, each
+reset alone and both at every point of a clear and a handshake, the same in
+test mode outside shift, and a clear on an idle bus. Lines and branches of
+the patched RTL are covered at 100%, and sign-off catches 26 of 30 mutants
+of `line_input`, `in_port` and the top; the four survivors are argued
+equivalent below.
 
 The plan was to change Metal1 to Metal3 and their vias only. Three
 attempts did not hold Metal4 and Metal5 (`runs/eco-04-fifo-clear.rst`).
@@ -195,7 +218,7 @@ keeps the function of 1.1 and lowers the power on the workload, as the
 specification's section Power describes:
 
 | measure | own count | sign-off | area |
-|---|---|---|---|---|
+|---|---|---|---|
 | SRAM lookup reads only on visits whose words are used, with the idle-slot status exception (`eco/power_rtl.patch`) | SRAMs 13.30 to 10.37 mW | macro 9.85 to 5.16 mW | in the patch's -1,755 um2 |
 | 32 clock gates of the existing kind on 1,416 registers that hold their value (`eco/power_rtl.patch`) | as sign-off | sequential 8.18 to 2.74 mW | in the patch's -1,755 um2 |
 | tree built for power: `sg13g2_buf_4` leaves, `sg13g2_buf_8` levels 300 um apart, no dummy loads, wide gates split, late gates lifted, a buffer beside the line clock mux (`flow/power/`) | as sign-off | clock 6.97 to 3.57 mW | tree 17,100 um2 against 31,800 (estimate on 1.0's placement) |
@@ -252,9 +275,9 @@ it, as the specification's section Floorplan describes
 `runs/eco-03-clear-alarms.rst` for attempt 7, the release):
 
 | figure | value |
-|---|---|---|
+|---|---|
 | register inputs changed, registers added | 266, 1 |
-| cells added, removed, resized, moved | 1,201, 814, 3, 0 | 13,909 after synthesis; no cell added |
+| cells added, removed, resized, moved | 1,201, 814, 3, 0 |
 | nets rerouted (sign-off's count) | 3,186 |
 | setup, func, slow, before and after | +0.384 and +0.403 ns |
 | hold, fast, before and after | +0.059 and +0.066 ns |
@@ -347,7 +370,7 @@ command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts
 `patch`, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
-|---|---|---|
+|---|---|
 | `make ci` | the test command of CI: sign-off of the sources, bench, coverage and mutants of 1.0, the benches of 1.1, 2.0 and 2.1 on their patched copies, the mutant-92 proof, the flow through global placement, early sign-off and the floorplan check |
 | `make gds` | the 1.0 database and GDS under `build/flow/results/ihp-sg13g2/dsync/base` |
 | `make release` | the ECO of 1.1 on it, to GDS, in the variant `clear_alarms` |
