@@ -121,6 +121,11 @@ Open and weak, kept from earlier releases or found here:
   to 0).
 - The model of 2.1 does not cover overflows or clears in test mode, where
   the bench checks explicit values instead.
+- The floorplan check carries its own copy of the chain-tracing procedures
+  of `scripts/clock_sinks.tcl`, which also pass the hold repair's delay
+  cells, because that file is an input of the placement and tree stages of
+  1.0 and 2.0. The hold-buffer and spare tables share their cell-area code
+  in two copies too.
 
 - Release 2.0 meets setup in func at the slow corner by 0.059 ns, against
   0.333 ns in attempt 4. The worst path ends behind a clock gate that the
