@@ -266,9 +266,11 @@ margin is the output hold of ``scan_out[6]`` in func at the fast corner
 Reset
 -----
 
-Both resets are active low, asserted asynchronously and released through the
-block's own synchronizers, so the chip needs no synchronizer for them and may
-release them at any time. Each must be held low for at least four
+Both resets are active low and pass the block's own synchronizers, so the
+chip needs no synchronizer for them and may release them at any time.
+``rst_core_n`` clears the core at once. Either reset clears the line side only
+at ``clk_line`` edges, from the third, so ``clk_line`` must run while either is
+low. Each must be held low for at least four
 ``clk_line`` cycles (206 ns) while both clocks run. After ``rst_core_n``
 rises the block clears its SRAMs, and the demapper may rely on input being
 accepted 5.0 us after the rise. ``liu_valid`` stays 0 through a core reset

@@ -164,7 +164,10 @@ A T1 or E1 with tag ``t`` lives in slot ``t``. DS3 ``k`` owns the 28 slots
 three groups of slots (slot number modulo 3) can carry one DS3 or T1 and E1
 tributaries, so the block also serves mixed loads such as one DS3 and 56 T1.
 Slots 84 to 127 are always idle for DS3 and T1 and slots 63 to 127 for E1, but
-any slot below 128 can be configured as T1 or E1.
+any slot below 128 can be configured as T1 or E1. The tributaries must fit
+one STM-1, as the groups above allow. A larger load can keep every output
+cycle busy (at 96 slots, 84 T1 and 12 E1), and a status report then waits
+until a slot is set idle.
 
 Input bus
 ---------
@@ -208,19 +211,23 @@ The demapper drives ``dmp_*`` on ``clk_line``. A byte is present when
 
 Any other combination with ``dmp_valid`` or a flag high is taken as follows:
 ``dmp_cfg`` with ``dmp_valid`` makes a configuration byte and the
-justification flags are ignored; both justification flags high count as no
-event. The first bit in time of a tributary byte is ``dmp_data[7]``.
+justification flags are ignored. ``dmp_cfg`` counts only with ``dmp_valid``.
+Otherwise each flag acts alone, and the beat is one FIFO word: ``dmp_valid``
+carries the byte, ``dmp_pjust`` counts -1 and ``dmp_njust`` +1 on the event
+count, and both together count 0. The first bit in time of a tributary byte
+is ``dmp_data[7]``.
 
-A data or justification beat for a tag whose slot is idle, or for a DS3 tag
-above 2, is dropped. A tag of 84 or more with a T1 or E1 type is served like
-any other slot. Beats are taken at up to one per ``clk_line`` cycle, which is
-more than three full loads can offer (16.8 Mbyte/s at most for three DS3).
+A data or justification beat for a tag whose slot is idle, for a DS3 tag
+above 2, or for a tag of ``SLOTS`` or more, is dropped. A tag of 84 or more
+with a T1 or E1 type is served like any other slot. Beats are taken at up to
+one per ``clk_line`` cycle, which is more than three full loads can offer
+(16.8 Mbyte/s at most for three DS3).
 
 Configuration packets
 ---------------------
 
 A configuration packet is four bytes with ``dmp_cfg`` and ``dmp_valid`` high,
-carrying their index 0 to 3 in ``dmp_tag``. Other beats may come between the
+carrying their index 0 to 3 in ``dmp_tag[1:0]``. Other beats may come between the
 bytes of a packet.
 
 .. list-table::
@@ -273,14 +280,18 @@ slot (specification, section Seeding). The rules for DS3:
 
 Set gains (opcode 1) writes ``kp``, ``ki`` and the leak rate of a T1 or E1
 slot, or of DS3 ``k`` when written to slot ``k``, without seeding. Written to
-an idle slot it is refused.
+an idle slot, or to a slot of DS3 ``k`` other than ``k``, it is refused.
 
 A status request (opcode 2) asks for one status report of the slot (below).
-It waits for the slot's next visit, at most 128 ``clk_core`` cycles. A status
+It waits for the slot's next visit, at most ``SLOTS`` ``clk_core`` cycles,
+unless the previous report still has beats to send at that visit; it then
+waits for the first visit of the slot after that report's last beat. A status
 request that arrives while an earlier one is still waiting is refused with the
 configuration error alarm, so requests should be at least 1.2 us apart. The
-decoder never holds the FIFO for a report. A set type holds it for at most 12
-``clk_core`` cycles while the loop filter seeds the slot.
+decoder never holds the FIFO for a report. A set type holds the next
+configuration byte, and the words behind it, for at most 12 ``clk_core``
+cycles while the loop filter seeds the slot; words ahead of that byte go on to
+the writer.
 
 Clear alarms (opcode 3) clears the slip and overflow alarms of the slot's
 entry and the configuration error alarm, so that software can acknowledge
@@ -505,7 +516,8 @@ clock returns as edge 1:
    * - a status request queued behind those clears
      - reports 0, unless the FIFO overflows again after the return
    * - a status request queued with no clear before it
-     - reports 1
+     - reports 1, unless a clear queued behind it acts before the visit that
+       it captures
    * - a clear whose check byte was pushed two or more ``clk_core`` edges
        before the clock stopped
      - the write pointer that covers the byte has crossed, so the clear

@@ -170,8 +170,9 @@ The configuration table holds 14 bits per slot (type 2,
 a DS3 write opens the gates of all 28 slots of the DS3 in one cycle. A set
 type to T1, E1 or DS3 pulses ``seed_set`` to the calendar at the table write
 and raises ``seed_request`` to the loop filter, and the decoder takes no
-further byte until ``seed_ack``. The fill monitor refuses a status request
-while an earlier one is still waiting for its visit (``status_busy``).
+further configuration byte until ``seed_ack``. The fill monitor refuses a
+status request while an earlier one is still waiting for its visit
+(``status_busy``).
 
 Writer
 ------
@@ -200,7 +201,8 @@ the FIFO does not fill behind the writer.
 
 The store address of byte ``p`` follows section Elastic store. For a DS3 the
 slot is ``k + 3 * p[9:5]``, computed at C2 from the captured pointer. A word
-for an idle slot, or for a DS3 tag above 2, is dropped without any write,
+for an idle slot, for a DS3 tag above 2, or for a tag of ``SLOTS`` or more,
+is dropped without any write,
 but it still takes its four cycles. A T1 or E1 uses only the low five
 bits of its write pointer, so a pointer above 31 left on entries 0 to 2 by an
 earlier DS3 does no harm, and the next byte brings it back into range.
@@ -275,7 +277,11 @@ when a status report may capture the visit (section Power).
 The next visit of the same DS3 reads at E3, one edge after the write, so it
 sees the new state without a bypass. The slot counter runs from the core
 reset, and a slot is visited only when ``init_busy`` is low in the cycle
-before its V0 edge. Besides the counter, the calendar keeps the next slot as
+before its V0 edge. Counting ``clk_core`` edges as in the interface
+specification, section Resets, the slot counter and the frame counter are 0
+in the cycle after edge 2, where the core leaves reset, so slot ``s`` has its
+V0 edge at edge ``3 + s + n SLOTS``, and frame ``n`` begins in the cycle after
+edge ``2 + 14,375 n``. Besides the counter, the calendar keeps the next slot as
 a one-hot ring of ``SLOTS`` flops, which selects the slot's settings with an
 AND-OR over the table. A counter as the select would fan out to all 128
 slots in one cycle.
@@ -350,10 +356,11 @@ rest.
 
 The report goes to the output stage as the seven status beats of the
 interface specification, one in each cycle that carries no data beat. A
-report that still has beats to send holds back the next capture, so a new
-request then waits for the first visit of its slot after the last beat. That
-is its next visit unless data beats have kept the previous report from
-finishing.
+report that still has beats to send holds back the next capture, so the next
+capture comes at the earliest at the edge after the one that registers the
+report's last beat. A new request then waits for the first visit of its slot
+after the last beat. That is its next visit unless the previous report still
+has beats to send at that visit.
 
 Loop filter
 -----------
@@ -420,11 +427,16 @@ so ``acc`` never reaches 4. A positive error means the store is filling, so
 the frequency rises. An event moves the fill by 8 bits and ``LA`` by the
 same amount, so the error is unchanged until the leak drains ``LA``.
 
+``kp`` 2 to 5 and ``ki`` 6 to 9 keep a T1 or E1 steady. A DS3 is visited 28
+times a round, so the same shifts give it about 28 times the loop gain, and it
+needs shifts about five larger (``kp`` 7 to 9, ``ki`` 11 to 13).
+
 Seeding: a set type of T1, E1 or DS3 on entry ``e`` writes the type's nominal
 word to ``nco_freq`` and to the integrator, clears ``LA`` and the last event
-count, and sets baseline pending. The ``loop_ram`` write happens at an edge
-at which no job lies between its read and its writes, no job reads, and
-initialization is over, and the ``nco_freq`` write follows at the next edge.
+count, and sets baseline pending. The ``loop_ram`` write happens at the first
+edge, from the table write on, at which no job lies between its read and its
+writes, no job reads, and initialization is over, and the ``nco_freq`` write
+follows at the next edge.
 ``seed_ack`` is high for the cycle after the ``loop_ram`` write, at most nine
 cycles after the request rises. A job that read the entry before the seed
 has written it by then, and a later job reads the seeded word, which has

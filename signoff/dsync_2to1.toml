@@ -73,7 +73,7 @@ reason = "the flops are swapped after floorplan and the chains stitched after gl
 scheme = "reset"
 from = ["rst_core_n", "rst_line_n"]
 modes = ["func"]
-reason = "both reset pins are asynchronous; each is asserted at once and released through a two-stage synchronizer in every domain that it clears"
+reason = "rst_core_n clears the core at once and is released through u_core_reset; on clk_line both pins are sampled through sync_2ff chains and clear the line side synchronously, and the core samples rst_line_n through u_core_line_reset_sync"
 
 [[crossing]]
 scheme = "synchroniser"
