@@ -939,8 +939,11 @@ arrival.
 After the tree the constraints are read again with the clocks propagated,
 so that port budgets count from the mean clock arrival, and timing is
 repaired at both corners at once. Hold is repaired with a margin of 100 ps
-after the tree and again after global routing. The hold buffers that repair
-inserts are held to 8% of the standard-cell area.
+after the tree and again after global routing. From release 2.0 a step after
+the tree comes first: each endpoint that misses hold with less than 3.5 ns of
+setup slack gets delay cells on its short paths' own branches, which take it
+to zero hold slack. The hold buffers, the cells of both steps, are held to 8%
+of the standard-cell area.
 
 Power
 -----
