@@ -27,6 +27,10 @@ command does not measure. Each was seen to fail once:
      - run-06's database with 5,761 fan-out buffers and NAND gates renamed
        ``hold...``
      - ``FAIL  6048 hold buffers, 48826 um2, 12.39% of 394215 um2 of standard cells (budget 8%)``
+   * - ``scripts/hold_buffers.tcl``
+     - 2.0's final database with its 55 short-branch delay cells renamed
+       ``late_delay_...`` (hold-01)
+     - ``FAIL  55 delay cells outside the spare islands with the name of no listed step:``
    * - ``scripts/check_floorplan.tcl``, ``scripts/check_constraints.tcl``
      - see ci-01
      -

@@ -191,7 +191,8 @@ cell's net) passed: the floorplan and scan check with the used spares on
 chains 0, 3 and 5, the scan flush through every chain (chain 0 now 353
 flip-flops), insertion 2.482 and 1.451 ns and spread 0.326 and 0.144 ns on
 the two trees (func, slow), the skew schedule with every row within 100 ps
-(largest -0.097 ns, at the fast corner), and 463 hold buffers (1.84%). The
+(largest -0.097 ns, at the fast corner), and 463 hold buffers (1.84%; the
+hold repair's alone, 518 and 2.06% with the short-branch step's, hold-01). The
 alarm's flip-flop arrives 0.100 ns after the core tree's mean, the others
 within 0.037 ns of theirs. The first database also showed a netlist with
 one spare tie cell removed (a tie net emptied and deleted), which the

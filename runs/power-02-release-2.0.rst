@@ -237,6 +237,10 @@ loop-filter registers                    +0.042 ns           -0.006 ns          
 hold buffers                             450, 1.79%          463, 1.84%          8% of cell area
 =======================================  ==================  ==================  ==================
 
+The hold buffers above are the hold repair's cells alone. Counted with the
+short-branch step's delay cells, the released database has 518 (2.06%),
+as hold-01 gives.
+
 The floorplan, exception, scan-flush and four-state checks passed too.
 A whole run of the sign-off command with ``--record`` in that checkout
 gave SIGNOFF PASS for ``dsync_power`` (29 passed): 12.94 mW on the

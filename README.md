@@ -35,10 +35,12 @@ vias, not only those of Metal1 to Metal3 as planned (section Release 2.1).
 Release 2.0 is commit 12755d3, signed off in signoff-15.
 
 Release 3.0, the function of 2.1 in a 2:1 outline for a second chip, is
-in progress and not signed off (section Release 3.0). Its first final
-database passed every sign-off check but the clock-pin slew; the second,
-with a tree built round the interior SRAMs, stopped at the ECO on one
-capacitance miss. No clean `make signoff` of five releases has run yet.
+not finished and not signed off; work on it has stopped where section
+Release 3.0 describes. Its first final database passed every sign-off
+check but the clock-pin slew; the second, with a tree built round the
+interior SRAMs, stopped at the ECO on one capacitance miss. `make signoff`
+runs 3.0 beside 1.0 to 2.1, so it fails until 3.0 closes; no clean run of
+it with five releases has been made.
 
 ## Targets and results
 
@@ -46,8 +48,11 @@ Figures of release 2.1 are from signoff-16 (commit 6c804cf, SHA-1
 33a099c9); those of 2.0 are from signoff-15 (commit 12755d3, SHA-1
 261186cb), those of 1.1 from signoff-12 (commit 9076aab, SHA-1 ef0d94fb)
 and those of 1.0 from signoff-10 (commit 992e05b), whose databases
-signoff-13 to signoff-16 rebuilt unchanged. Our own scripts give
-the figures that the command does not measure.
+signoff-13 to signoff-16 rebuilt unchanged. The hold-buffer figures of 2.0
+and 2.1 are from hold-01 (script of commit 50dcb16, `runs/hold-01-recount.rst`),
+which rebuilt all four databases from scratch at a3c755c, byte for byte,
+and counts the short-branch step's delay cells with the hold repair's. Our
+own scripts give the figures that the command does not measure.
 
 | target | specification | release 2.1 | release 2.0 | release 1.1 | release 1.0 | source |
 |---|---|---|---|---|---|---|
@@ -62,7 +67,7 @@ the figures that the command does not measure.
 | insertion delay after the tree, estimated | 2.7 ns at most | 2.0's tree | 2.647 ns (func), 2.688 ns (shift) | met | met | `make check-clocks-cts` |
 | arrival spread, clk_core and clk_line, slow | 0.8 ns and 0.5 ns at most | 0.326 and 0.144 ns | 0.325 and 0.144 ns | 0.341 and 0.143 ns | 0.339 and 0.141 ns | `make check-clocks-final` |
 | skew schedule, planned against measured | within 100 ps | largest -0.097 ns | largest -0.095 ns | largest +0.082 ns | largest -0.091 ns | `runs/skew_schedule.rst` |
-| hold-buffer area, fast corner | under 8% of cell area | 463 buffers, 1.84% | 463 buffers, 1.84% | 434 buffers, 1.69% | 434 buffers, 1.71% | `runs/hold_buffers.rst` |
+| hold-buffer area, fast corner | under 8% of cell area | 518 buffers (463 of the hold repair, 55 of the short-branch step), 2.06% | 518 buffers (463 and 55), 2.06% | 434 buffers, 1.69% | 434 buffers, 1.71% | `runs/hold_buffers.rst`, hold-01 |
 | static IR drop, worst rail | 3% at most | 0.067% | 0.067% | 0.064% | 0.064% | signoff |
 | starting utilization (cells over core less SRAMs) | 52% | 2.0's cells | 51.3% (4,314 um2 under the ceiling) | as 1.0 | 51.3% | `make check-floorplan` |
 | die area, 4:1 | 1,465,000 um2 at most | 2.0's outline, pins and base layers | 2,419.20 x 604.80 um, 1,463,132 um2, pins and outline of 1.1 | 1,463,132 um2 | 1,463,132 um2 | signoff |
@@ -168,7 +173,7 @@ Open and weak, kept from earlier releases or found here:
   take 2.0's settings; the power variant follows the 1.1 database by its
   hash instead, so the chain never does this.
 
-## Release 3.0, in progress
+## Release 3.0, not finished
 
 Release 3.0 places the RTL of 2.1 (the patches of 1.1, 2.0 and 2.1 on a
 copy) afresh in a 2:1 outline, with the demapper pins on the west edge,
@@ -237,8 +242,9 @@ Open, in the order of the next steps (`runs/route-03-outline-2to1.rst`):
   same text as before, which was compared; the end file gained a line
   that only 3.0 uses), and the views' pin check, the floorplan check and
   `mk/power.mk` were changed. The floorplan check was run on 1.0, 2.0 and
-  2.1 and prints as before; the byte-for-byte rebuild of 1.0 to 2.1 has
-  not been run since.
+  2.1 and prints as before, and hold-01 rebuilt 1.0 to 2.1 from scratch
+  at a3c755c byte for byte; their views, sign-off and our own checks other
+  than the hold-buffer table were not run again on that rebuild.
 - `flow/outline_2to1/macros.tcl` and `pins.tcl` repeat some setup of the
   1.0 scripts (the SRAM role lookup and the port procedures), and the
   miters of 2.1's mutants 13 and 28 repeat the port lists of the miters of
