@@ -81,3 +81,14 @@ and writes a copy outside the repository):
          ...
 
 with exit status 1.
+
+Sign-off of 2.1 again
+---------------------
+
+The reason text of the reset crossing changed in every sign-off
+configuration at a829261. The sign-off command's whole run of
+``dsync_fifo_clear`` on the rebuilt 2.1 database (signoff-17, at
+7616441, 8 threads, without ``--record``) gave ``SIGNOFF PASS
+dsync_fifo_clear: 31 passed; not applicable: rebuilt, levels, faults``,
+with setup +0.056 ns, hold +0.072 ns and 12.96 mW as released. The
+configurations of 1.0, 1.1, 2.0 and 3.0 were not run again.

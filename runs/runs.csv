@@ -64,3 +64,5 @@ route-03-4,3f1119e,global route,0.076,0.000,0.098,0,,,,"3.0 run 4 with a tree of
 route-03-5,d2608d0,ECO,0.208,0.000,0.064,0,,,,"3.0 run 4 again from its routed database with the ECO's capacitance margin at 20%: the same capacitance miss at u_out_calendar.beat_offset[1] after the reroute, so the run stopped again"
 ci-13,3f1119e,global placement,,,,,,,,".ci/run on a fresh clone with an empty HOME: 9 passed, 0 failed in 23.9 minutes, at the lowest priority beside flow and sign-off runs"
 hold-01,50dcb16,final,,,,,,,,"hold-buffer area counted again with the short-branch step's cells, on 1.0-2.1 rebuilt byte for byte (856b132c, ef0d94fb, 261186cb, 33a099c9): 2.0 and 2.1 518 cells (463 + 55), 2.06%; 1.0 and 1.1 unchanged at 434"
+signoff-17,7616441,final,0.056,0.000,0.072,0,0,,,"signoff run dsync_fifo_clear on 2.1's database rebuilt in hold-01 (33a099c9), with the reset crossing's new reason text: SIGNOFF PASS, 31 passed, 12.96 mW; not recorded to runs/signoff.csv"
+ci-14,7616441,global placement,,,,,,,,".ci/run on a fresh clone with an empty HOME: 9 passed, 0 failed in 31.4 minutes, beside the sign-off run signoff-17"

@@ -51,7 +51,8 @@ and those of 1.0 from signoff-10 (commit 992e05b), whose databases
 signoff-13 to signoff-16 rebuilt unchanged. The hold-buffer figures of 2.0
 and 2.1 are from hold-01 (script of commit 50dcb16, `runs/hold-01-recount.rst`),
 which rebuilt all four databases from scratch at a3c755c, byte for byte,
-and counts the short-branch step's delay cells with the hold repair's. Our
+and counts the short-branch step's delay cells with the hold repair's; on
+that rebuild `dsync_fifo_clear` gave SIGNOFF PASS again (signoff-17). Our
 own scripts give the figures that the command does not measure.
 
 | target | specification | release 2.1 | release 2.0 | release 1.1 | release 1.0 | source |
