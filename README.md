@@ -235,7 +235,8 @@ Open, in the order of the next steps (`runs/route-03-outline-2to1.rst`):
 - Three spare islands have no free-running core register within 160 um,
   so they have no core leaf.
 - The setup aim of +0.384 ns: run 3 had +0.808 ns, run 4 +0.208 ns.
-- CI is 1.8 to 3.9 minutes over its 20-minute aim (measured beside other runs).
+- CI is over its 20-minute aim: 21.8 and 23.9 minutes beside flow runs
+  (ci-12, ci-13), 31.4 minutes beside a whole sign-off run (ci-14).
 - No clean `make signoff` of five releases has run, and no rows of
   `dsync_2to1` are in `runs/signoff.csv`. Files that 1.0 to 2.1 read
   changed in this work: the roots script of 1.0's tree is now split into
