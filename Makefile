@@ -115,6 +115,7 @@ include mk/release.mk
 include mk/power.mk
 include mk/power_count.mk
 include mk/fifo_clear.mk
+include mk/diodes.mk
 include mk/mutants.mk
 include mk/outline_2to1.mk
 include mk/noedit_eco.mk
@@ -125,7 +126,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb
 	$(ORFS) do-5_route.sdc
 endif
 
-ifneq ($(FLOW_VARIANT),$(FIFO_CLEAR_VARIANT))
+ifeq ($(filter $(FLOW_VARIANT),$(FIFO_CLEAR_VARIANT) $(DIODES_VARIANT)),)
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish
 endif
@@ -235,8 +236,8 @@ layout-image: $(FLOW_RESULTS)/6_final.odb
 
 # The views are built from VIEW_DB, with the GDS and netlist that lie
 # beside it under the same name: by default the database of the last
-# release, the fifo_clear variant of mk/fifo_clear.mk.
-VIEW_DB ?= $(FIFO_CLEAR_RESULTS)/6_final.odb
+# release, the diodes variant of mk/diodes.mk.
+VIEW_DB ?= $(DIODES_RESULTS)/6_final.odb
 VIEW_GDS = $(basename $(VIEW_DB)).gds
 VIEW_NETLIST = $(basename $(VIEW_DB)).v
 VIEW_RUN = VIEWS_DIR=$(VIEWS) VIEW_DB=$(abspath $(VIEW_DB))
@@ -354,15 +355,22 @@ POWER_STEPS := gds views $(SIGNOFF_OWN) signoff-run power-count
 FIFO_CLEAR_OWN := check-floorplan spare-table check-clocks-final skew-schedule hold-buffers exceptions verify-final
 FIFO_CLEAR_STEPS := fifo-clear-synth gds views $(FIFO_CLEAR_OWN) signoff-run power-count
 
+# Release 2.2 is an ECO that places diodes on the final database of 2.1,
+# so its floorplan and scan check and its spare table run on its own final
+# database, and the stricter antenna deck runs on its GDS.
+DIODES_OWN := check-floorplan spare-table check-clocks-final skew-schedule hold-buffers exceptions verify-final \
+	antenna-strict
+DIODES_STEPS := gds views $(DIODES_OWN) signoff-run power-count
+
 # Release 3.0 is implemented afresh and reads no database of an earlier
-# release, so its chain runs beside the chain of 1.0 to 2.1. Its views go
-# to build/views/outline_2to1 and its tables to runs/outline_2to1.
+# release. It is not finished, so make signoff-3.0 runs it apart from the
+# releases. Its views go to build/views/outline_2to1 and its tables to
+# runs/outline_2to1.
 OUTLINE_OWN := check-floorplan spare-table check-clocks-cts check-clocks-final skew-schedule hold-buffers \
 	exceptions verify-final spare-leaves
 OUTLINE_STEPS := gds views $(OUTLINE_OWN) signoff-run power-count
 OUTLINE_RELEASE_MAKE = $(OUTLINE_MAKE) VIEW_DB=$(OUTLINE_RESULTS)/6_final.odb \
 	VIEWS=$(CURDIR)/build/views/$(OUTLINE_VARIANT) RUN_TABLES=$(CURDIR)/runs/$(OUTLINE_VARIANT)
-OUTLINE_LOG := build/signoff_3.0.log
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -372,9 +380,10 @@ signoff-run: $(FLOW_RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
 # Release 1.0 first, then the ECO of release 1.1 on its database, then
-# release 2.0 from synthesis, each with its views and tables under build/,
-# and last the ECO of release 2.1 on the database of 2.0, whose views go to
-# build/views and whose tables go to runs/.
+# release 2.0 from synthesis, the ECO of release 2.1 on the database of 2.0
+# and last the ECO of release 2.2 on the database of 2.1, each with its
+# views and tables under build/, but those of 2.2, the last release, whose
+# views go to build/views and whose tables go to runs/.
 BASE_MAKE = $(MAKE) --no-print-directory VIEW_DB=$(FLOW_RESULTS)/6_final.odb \
 	VIEWS=$(CURDIR)/build/views/base RUN_TABLES=$(CURDIR)/build/tables/base
 CLEAR_ALARMS_MAKE = $(RELEASE_MAKE) VIEW_DB=$(RELEASE_RESULTS)/6_final.odb \
@@ -383,15 +392,7 @@ POWER_RELEASE_MAKE = $(POWER_MAKE) VIEW_DB=$(POWER_RESULTS)/6_final.odb \
 	VIEWS=$(CURDIR)/build/views/$(POWER_VARIANT) RUN_TABLES=$(CURDIR)/build/tables/$(POWER_VARIANT)
 
 signoff:
-	@mkdir -p build; rm -f $(OUTLINE_LOG) $(OUTLINE_LOG).counts; \
-	( passed=0; failed=0; \
-	  for step in $(OUTLINE_STEPS); do \
-	    if $(OUTLINE_RELEASE_MAKE) $$step >> $(OUTLINE_LOG) 2>&1; then \
-	      passed=$$((passed + 1)); echo "signoff 3.0: $$step passed"; \
-	    else failed=$$((failed + 1)); echo "signoff 3.0: $$step FAILED"; fi; \
-	  done; \
-	  echo "$$passed $$failed" > $(OUTLINE_LOG).counts ) & \
-	passed=0; failed=0; \
+	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(BASE_MAKE) $$step; then passed=$$((passed + 1)); echo "signoff 1.0: $$step passed"; \
 	  else failed=$$((failed + 1)); echo "signoff 1.0: $$step FAILED"; fi; \
@@ -405,15 +406,24 @@ signoff:
 	  else failed=$$((failed + 1)); echo "signoff 2.0: $$step FAILED"; fi; \
 	done; \
 	for step in $(FIFO_CLEAR_STEPS); do \
-	  if $(FIFO_CLEAR_MAKE) CHECK_DB=$(FIFO_CLEAR_RESULTS)/6_final.odb $$step; then \
-	    passed=$$((passed + 1)); echo "signoff 2.1: $$step passed"; \
+	  if $(FIFO_CLEAR_RELEASE_MAKE) $$step; then passed=$$((passed + 1)); echo "signoff 2.1: $$step passed"; \
 	  else failed=$$((failed + 1)); echo "signoff 2.1: $$step FAILED"; fi; \
 	done; \
-	wait; \
-	if [ -f $(OUTLINE_LOG).counts ]; then \
-	  read outline_passed outline_failed < $(OUTLINE_LOG).counts; \
-	  passed=$$((passed + outline_passed)); failed=$$((failed + outline_failed)); \
-	else failed=$$((failed + 1)); echo "signoff 3.0: no result"; fi; \
-	grep -h "SIGNOFF" $(OUTLINE_LOG) || true; \
+	for step in $(DIODES_STEPS); do \
+	  if $(DIODES_MAKE) $$step; then passed=$$((passed + 1)); echo "signoff 2.2: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "signoff 2.2: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Release 3.0 alone, every step even when an earlier one fails. It fails
+# until 3.0 closes (README, section Release 3.0).
+.PHONY: signoff-3.0
+signoff-3.0:
+	@passed=0; failed=0; \
+	for step in $(OUTLINE_STEPS); do \
+	  if $(OUTLINE_RELEASE_MAKE) $$step; then passed=$$((passed + 1)); echo "signoff 3.0: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "signoff 3.0: $$step FAILED"; fi; \
+	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

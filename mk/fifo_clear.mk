@@ -98,12 +98,17 @@ fifo-clear-image: $(FIFO_CLEAR_RESULTS)/6_final.odb
 		-rd lef_files="$(PDK_LEFS)" -rd png_file=$(FIFO_CLEAR_REPORTS)/6_final.png \
 		-rd mark_file=$(FIFO_CLEAR_REPORTS)/used_spares.txt
 
-# Views and our own checks of 2.1 alone, as make signoff runs them
+# Views and our own checks of 2.1 alone, as make signoff runs them. Its
+# views and tables go under build/, since 2.2 is the last release.
+FIFO_CLEAR_RELEASE_MAKE = $(FIFO_CLEAR_MAKE) CHECK_DB=$(FIFO_CLEAR_RESULTS)/6_final.odb \
+	VIEW_DB=$(FIFO_CLEAR_RESULTS)/6_final.odb VIEWS=$(CURDIR)/build/views/$(FIFO_CLEAR_VARIANT) \
+	RUN_TABLES=$(CURDIR)/build/tables/$(FIFO_CLEAR_VARIANT)
+
 .PHONY: fifo-clear-own
 fifo-clear-own:
 	@failed=0; \
 	for step in views $(FIFO_CLEAR_OWN); do \
-	  if $(FIFO_CLEAR_MAKE) CHECK_DB=$(FIFO_CLEAR_RESULTS)/6_final.odb $$step; then echo "2.1: $$step passed"; \
+	  if $(FIFO_CLEAR_RELEASE_MAKE) $$step; then echo "2.1: $$step passed"; \
 	  else failed=1; echo "2.1: $$step FAILED"; fi; \
 	done; \
 	test $$failed -eq 0
