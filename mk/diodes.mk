@@ -19,8 +19,11 @@ DIODES_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(DIODES_VARIANT) RTL_FI
 
 # The diode is the kit's antenna cell. Each must land within
 # DSYNC_DIODE_REACH um of the place asked for it: the row beside the
-# SRAM pin, or the gate's right edge.
-DIODES_SETTINGS := DSYNC_DIODE_CELL=sg13g2_antennanp DSYNC_DIODE_MACROS=8 DSYNC_DIODE_REACH=40
+# SRAM pin, or the gate's right edge. An SRAM input whose slew exceeds
+# DSYNC_DIODE_SLEW_AIM ns at the slow corner on placement estimates gets a
+# DSYNC_DIODE_BUFFER beside the SRAM.
+DIODES_SETTINGS := DSYNC_DIODE_CELL=sg13g2_antennanp DSYNC_DIODE_MACROS=8 DSYNC_DIODE_REACH=40 \
+	DSYNC_DIODE_SLEW_AIM=0.50 DSYNC_DIODE_BUFFER=sg13g2_buf_2
 
 $(DIODES_STAMPS)/diode_eco: FORCE
 	$(call stamp,$(FIFO_CLEAR_RESULTS)/6_final.odb mk/diodes.mk flow/diodes/eco.tcl \

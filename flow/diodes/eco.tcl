@@ -201,7 +201,83 @@ if {[llength $new_insts]} {
     }
 }
 
+# An SRAM input whose slew on placement estimates, diodes included, comes
+# within DSYNC_DIODE_SLEW_AIM of the slow corner's limit of 0.5952 ns gets a
+# buffer of its own beside the SRAM: it drives the net's SRAM pins and
+# their diodes, and the old driver drives the buffer alone. Sign-off's
+# extraction reads these pins later than the estimates do (0.602 ns
+# against 0.557 ns on es_bank0's enables).
 estimate_parasitics -placement
+set slow_nets {}
+foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isBlock]} continue
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} { fail "no timing pin for [$iterm getName]" }
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} { fail "no slew at [$iterm getName]" }
+        if {$slew > $::env(DSYNC_DIODE_SLEW_AIM)} {
+            dict set slow_nets $name 1
+            puts "ECO: [$iterm getName] on $name: slew [format %.3f $slew] ns on placement estimates"
+        }
+    }
+}
+set buffer_master $::env(DSYNC_DIODE_BUFFER)
+set new_buffers {}
+set index 0
+foreach name [lsort [dict keys $slow_nets]] {
+    set net [$block findNet $name]
+    set loads {}
+    set xs {}
+    set ys {}
+    set sram_iterm ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock] && $inst ni $new_insts} continue
+        if {[[$inst getMaster] isBlock]} { set sram_iterm $iterm }
+        lappend loads [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$inst in $new_insts} {
+            lassign [$inst getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    set x [expr {[tcl::mathfunc::min {*}$xs] / double($dbu)}]
+    set y [expr {[tcl::mathfunc::min {*}$ys] / double($dbu)}]
+    set buffer_name [format "sram_slew_buffer_%d" $index]
+    set buffer_net [format "sram_slew_net_%d" $index]
+    incr index
+    log_cmd insert_buffer -buffer_cell $buffer_master -load_pins $loads -location [list $x $y] \
+        -buffer_name $buffer_name -net_name $buffer_net
+    # The SRAM pin's net is now the buffer's output; its driver is the
+    # buffer, whose name the command may have numbered.
+    set buffered_net [$sram_iterm getNet]
+    set inst ""
+    foreach iterm [$buffered_net getITerms] {
+        if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
+    }
+    if {$buffered_net eq $net || $inst eq "" || [[$inst getMaster] getName] ne $buffer_master} {
+        fail "insert_buffer left [$sram_iterm getName] without a new $buffer_master"
+    }
+    lappend new_buffers $inst
+    dict set changed [$buffered_net getName] 1
+    puts "ECO: [$inst getName] drives the SRAM pins and diodes of $name on [$buffered_net getName]"
+}
+if {[llength $new_buffers]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_buffers} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    log_cmd detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    global_connect
+    estimate_parasitics -placement
+}
 report_corner_slack "With the diodes (placement estimates)"
 
 # Nets that gained a diode lose their wires and are routed again, so that
