@@ -632,6 +632,32 @@ in the func Liberty views is the setup of ``dmp_valid`` against
 ``clk_line`` at the slow corner, 0.138 ns in 2.0 and 0.075 ns in 2.1 (fall).
 Power on the workload is 12.96 mW against 12.94 mW.
 
+Changes from release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 has the function, RTL, ports, pins, pin order and outline of
+2.1, and every cell of 2.1 in its place. It adds 610 antenna
+diodes (``sg13g2_antennanp``) beside the SRAM inputs that logic drives and
+beside the gates that the SRAM outputs drive (specification, section
+Antenna diodes at the SRAMs), and one buffer for the slew that two of
+those diodes cost, and routes the nets that change again. The layouts of
+2.0 and 2.1 break the kit's antenna rule at six points behind SRAM inputs,
+which a chip taking either of them would carry; 2.2 has no such fault by
+the stricter antenna check (``runs/antenna-01-sram-diodes.rst``).
+
+The diodes are new cells in the rows, so every mask of the block from the
+base layers to Metal5 changes; TopMetal1, TopMetal2 and their vias do not.
+The diodes have no logic function and are not in the netlist view, which
+is 2.1's with the buffer added. The
+clock net of ``nco_freq`` and ``nco_state`` gains four diodes and a new
+route, which moves their clock arrival later by 59 and 78 ps at the slow
+corner, closer to the core mean (``runs/skew_schedule.rst``). The port
+timing moves by a few tens of picoseconds: the largest change in the func Liberty views is the setup of
+``dmp_tag[3]`` against ``clk_line`` at the slow corner, 0.360 ns in 2.1 and
+0.294 ns in 2.2 (rise), and the next is ``dmp_tag[6]``, 0.466 and 0.516 ns;
+at the fast corner no figure moves by more than 19 ps (views of both
+releases built in ``runs/antenna-01-sram-diodes.rst``).
+
 Second chip: release 3.0
 ------------------------
 

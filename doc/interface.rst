@@ -7,7 +7,8 @@ delivers each tributary as a smooth bit stream to the line-interface block on
 signals, the configuration packets, the beats on the output bus, the resets
 and what happens where two requests meet on one resource. A testbench is
 written from this page and the arithmetic in the specification, section Loop
-filter.
+filter. Release 2.2 changes only the layout of 2.1, so what this page says of
+release 2.1 holds for 2.2 as well.
 
 Ports
 -----

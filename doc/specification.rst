@@ -1305,6 +1305,88 @@ do not (``runs/eco-04-fifo-clear.rst``). The clock trunk nets are routed
 again from their guides, as in the ECO of release 1.1, since their wires
 read back by the router lose parasitics in extraction.
 
+Antenna diodes at the SRAMs
+---------------------------
+
+Release 2.2 keeps the function, ports, pins, outline and cell places of
+2.1 and adds antenna diodes at the SRAMs, as an ECO on the routed 2.1
+database (``flow/diodes/eco.tcl``, ``mk/diodes.mk``). Its sign-off
+configuration is ``signoff/dsync_diodes.toml``.
+
+The wafer is etched one metal at a time, and while a metal is etched a gate
+is protected only by a diode or a driver's diffusion that the metal joins to
+it through that layer and those below. The SRAM's abstract stops at its
+pins: it gives each input pin the gate area and the metal area behind it,
+and each output pin its driver's diffusion, as figures on the pin's layer.
+The flow's antenna check and its repair work from those figures. The
+stricter antenna check below reads the GDS with the SRAMs' own metal and
+gates in place, and on 2.0 and 2.1 it marks twelve gates inside four SRAMs,
+in pairs at six points by the SRAMs' input pins, at ratios of 205 to 262
+against the limit of 200, on Metal3 and Metal4
+(``runs/antenna-01-sram-diodes.rst``).
+The SRAM's own metal takes up to 41% of that limit by the abstract's
+figures (an ``ANTENNAMAXAREACAR`` of 82.4), so a route that climbs above
+the pin's layer on its way from the driver leaves little room. A gate that
+an SRAM output drives is in the same place as an SRAM input, since the
+output's driver lies inside the macro and joins the route only at the pin.
+
+So the ECO puts one ``sg13g2_antennanp`` (2.0 um2 of diffusion) beside each
+SRAM input that logic drives and beside each gate on a net that an SRAM
+output drives, and routes those nets again from scratch, so that each diode
+joins its net on the lowest layers next to its pin or gate. An input that a
+tie cell drives gets none: the flow gives each such pin a tie cell of its
+own, whose output is a diffusion joined from Metal1 up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - SRAM inputs driven by logic, each with a diode
+     - 415 (``A_`` and ``B_`` address, data, bit mask, enables and clocks)
+   * - SRAM inputs driven by a tie cell of their own
+     - 1,399 (the BIST inputs, ``A_DLY`` and ``B_DLY``, the bit masks and data bits that are held constant, and a few address bits and enables)
+   * - gates on SRAM outputs, each with a diode
+     - 195
+   * - diodes placed, distance from the place asked
+     - 610, 3.3 um on average and 16.1 um at most
+   * - buffers beside an SRAM for the slew
+     - 1, on ``es_bank0.read_b``
+   * - nets routed again
+     - 533: the 523 nets that gain a diode, the buffer's new net and the nine clock nets under the trunk rule, which are routed again from their guides as in the ECOs of 1.1 and 2.1
+
+A diode for an input is asked for in the first row beyond the SRAM's
+keep-out at the pin's x, and one for a gate at the gate's right edge. Only
+the diodes are legalized: every other placed cell is locked around the
+legalizer and placed again afterwards, and a diode that lands more than 40 um
+from its place stops the ECO. The fill is taken out before legalization and
+placed again after routing. The flow's antenna repair then runs on the new
+wires as it does after its own detailed route.
+
+The diodes add load to nets that drive SRAM inputs, whose slew limit at the
+slow corner is 0.5952 ns. ``es_bank0``'s ``B_MEN`` and ``B_REN`` share one
+``a21oi_1`` with no room beside it to grow, and with their diodes sign-off's
+extraction read 0.602 ns there. So an SRAM input whose slew on placement
+estimates, diodes included, is over 0.50 ns gets a ``sg13g2_buf_2`` beside
+the SRAM that drives the net's SRAM pins and their diodes, while the old
+driver drives the buffer alone; the estimates read 0.557 ns on those two
+pins and at most 0.43 ns on any other. The ECO stage of the flow
+(``mk/eco.mk``) then times the result at sign-off's parasitics in both modes
+and at both corners, and passes it on unchanged when nothing misses.
+Should it find a miss, its repair would count each diode as fanout, where
+the kit's limit of 8 is meant for logic loads, and split the SRAMs'
+bit-mask nets with buffers that can part a diode from its pin; the
+stricter antenna check on the final GDS would show any fault that this
+leaves.
+
+The stricter antenna check, ``make antenna-strict``, runs the kit's antenna
+deck with two changes, written at run time from the kit's deck by
+``scripts/antenna_deck.py``: a metal counts as zero for a gate only where a
+diode of more than 0.16 um2 joins the gate through that metal and those
+below, and every gate is held to the limit without a diode (200 for the
+metal, summed from Metal1 up). ``scripts/antenna_report.py`` fails on any
+marker and names the instance that holds each marked gate.
+
 Release 3.0
 -----------
 

@@ -31,6 +31,16 @@ command does not measure. Each was seen to fail once:
      - 2.0's final database with its 55 short-branch delay cells renamed
        ``late_delay_...`` (hold-01)
      - ``FAIL  55 delay cells outside the spare islands with the name of no listed step:``
+   * - ``make antenna-strict`` (``scripts/antenna_report.py``)
+     - the GDS of releases 2.0 and 2.1 (antenna-01); a hand-drawn layout
+       of one 0.1 um2 gate under 32 um2 of Metal1; a report file that does
+       not exist
+     - ``antenna: FAIL 12 gates over their bar``; ``FAIL Ant.b_Metal1
+       320``; ``antenna: FAIL cannot read missing.lyrdb``
+   * - ``scripts/antenna_deck.py``
+     - a copy of the kit's deck with the diode flag's area changed from
+       0.16 to 0.5 um2
+     - ``antenna_deck: diode flag: 0 matches in the kit's deck, expected 1``
    * - ``scripts/check_floorplan.tcl``, ``scripts/check_constraints.tcl``
      - see ci-01
      -

@@ -67,6 +67,40 @@ dsync_clear_alarms,setup_slack_ns,0.402973
 dsync_clear_alarms,synth_cells,14223
 dsync_clear_alarms,timed_endpoints,19527
 dsync_clear_alarms,wire_length_um,1.58865e+06
+dsync_diodes,bench_ds3_delivered_bps,1.34251e+08
+dsync_diodes,bench_ds3_offered_bps,1.34208e+08
+dsync_diodes,bench_ds3_rate_error_ppm,318
+dsync_diodes,bench_e1_delivered_bps,1.29035e+08
+dsync_diodes,bench_e1_offered_bps,1.29109e+08
+dsync_diodes,bench_e1_rate_error_ppm,578
+dsync_diodes,bench_forced_slips,704
+dsync_diodes,bench_low_fill_ds3_max,32
+dsync_diodes,bench_low_fill_ds3_min,25
+dsync_diodes,bench_low_fill_t1_max,10
+dsync_diodes,bench_low_fill_t1_min,3
+dsync_diodes,bench_mixed_delivered_bps,1.30884e+08
+dsync_diodes,bench_mixed_offered_bps,1.30976e+08
+dsync_diodes,bench_mixed_rate_error_ppm,702
+dsync_diodes,bench_seed_bypass_offsets,2
+dsync_diodes,bench_slips,0
+dsync_diodes,bench_t1_delivered_bps,1.29659e+08
+dsync_diodes,bench_t1_offered_bps,1.29707e+08
+dsync_diodes,bench_t1_rate_error_ppm,370
+dsync_diodes,bench_three_bit_beats,6504
+dsync_diodes,bench_visit_cycles,128
+dsync_diodes,cell_area_um2,417835
+dsync_diodes,core_area_um2,1.35155e+06
+dsync_diodes,die_area_um2,1.46313e+06
+dsync_diodes,excepted_endpoints,86
+dsync_diodes,exceptions,12
+dsync_diodes,hold_slack_ns,0.072623
+dsync_diodes,max_delays_ns,8.7
+dsync_diodes,period_ns,8.7
+dsync_diodes,power_mw,12.9977
+dsync_diodes,setup_slack_ns,0.040098
+dsync_diodes,synth_cells,13909
+dsync_diodes,timed_endpoints,19667
+dsync_diodes,wire_length_um,1.56556e+06
 dsync_fifo_clear,bench_ds3_delivered_bps,1.34251e+08
 dsync_fifo_clear,bench_ds3_offered_bps,1.34208e+08
 dsync_fifo_clear,bench_ds3_rate_error_ppm,318

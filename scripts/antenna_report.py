@@ -15,6 +15,7 @@ Usage: antenna_report.py --lyrdb R --def D --lef L [--lef L ...]
                          --bar 200 --table OUT
 """
 import argparse
+import os
 import re
 import sys
 import xml.etree.ElementTree as ET
@@ -158,9 +159,10 @@ def main():
         rows.append(f"{'stands' if passes else 'FAIL':6} {gate['category']:18} {ratio:>6} "
                     f"({gate['x']:.2f}, {gate['y']:.2f}) {instance_at(outlines, gate['x'], gate['y'])}")
     with open(args.table, "w") as handle:
-        handle.write(f"# Markers of the stricter antenna deck in {args.lyrdb}, one per gate and rule family,\n")
+        handle.write(f"# Markers of the stricter antenna deck in {os.path.relpath(args.lyrdb)}, one per gate and rule family,\n")
         handle.write(f"# worst first; a metal ratio passes below {args.bar:.0f}. Written by scripts/antenna_report.py.\n")
         handle.write("\n".join(rows) + ("\n" if rows else ""))
+        handle.write(f"{len(rows)} gates marked, {failing} over their bar\n")
     for row in rows:
         print(f"antenna: {row}")
     print(f"antenna: {len(rows)} gates marked, {failing} over their bar")

@@ -126,7 +126,9 @@ reason = "FIFO words, written on the line side and read by the core only after t
 # Mutants
 # The RTL is that of release 2.1, whose sign-off ran the mutants of the
 # modules that it changed. Only the top, which sign-off does not let us
-# keep, is drawn here.
+# keep, is drawn here. async_fifo, fifo_pop, config_table, packet_decoder
+# and line_input lie inside in_port, and clock_gate and nco_update inside
+# other kept modules.
 
 [[mutants.keep]]
 module = "sync_2ff"
@@ -157,22 +159,6 @@ module = "sram_1p_256x64"
 reason = "unchanged since release 1.0, whose sign-off ran its mutants"
 
 [[mutants.keep]]
-module = "async_fifo"
-reason = "unchanged since release 1.0, whose sign-off ran its mutants"
-
-[[mutants.keep]]
-module = "fifo_pop"
-reason = "unchanged since release 1.0, whose sign-off ran its mutants"
-
-[[mutants.keep]]
-module = "config_table"
-reason = "unchanged since release 1.0, whose sign-off ran its mutants"
-
-[[mutants.keep]]
-module = "packet_decoder"
-reason = "unchanged since release 2.0, whose sign-off ran its mutants"
-
-[[mutants.keep]]
 module = "es_writer"
 reason = "unchanged since release 2.0, whose sign-off ran its mutants"
 
@@ -187,10 +173,6 @@ reason = "unchanged since release 2.0, whose sign-off ran its mutants"
 [[mutants.keep]]
 module = "loop_filter"
 reason = "unchanged since release 2.0, whose sign-off ran its mutants"
-
-[[mutants.keep]]
-module = "line_input"
-reason = "unchanged since release 2.1, whose sign-off ran its mutants"
 
 [[mutants.keep]]
 module = "in_port"

@@ -20,9 +20,13 @@ that hold their value behind clock gates, builds the clock tree for power,
 and adds spare-cell islands for a later metal-only change. Release 2.1 is
 that change: every applied clear alarms packet now clears the FIFO overflow
 alarm too, built from spare cells of 2.0 in metal only, on 2.0's base
-layers, pins and outline.
+layers, pins and outline. Release 2.2 keeps 2.1's function, ports, pins,
+outline and cell places and adds antenna diodes at the SRAMs: one beside
+each SRAM input that logic drives and one beside each gate that an SRAM
+output drives, 610 in all, with one buffer for the slew they cost, placed
+and routed as an ECO on 2.1's routed database.
 
-![routed layout of release 2.1, the used spare islands in red](runs/eco-04.png)
+![routed layout of release 2.2, the antenna diodes in red](runs/antenna-01.png)
 
 Releases 1.0, 1.1, 2.0 and 2.1 are signed off. Release 2.1 is commit
 6c804cf. Its clean `make signoff SIGNOFF_FLAGS=--release` (signoff-16,
@@ -34,17 +38,40 @@ checks passing. Release 2.1 changes the masks of Metal1 to Metal5 and their
 vias, not only those of Metal1 to Metal3 as planned (section Release 2.1).
 Release 2.0 is commit 12755d3, signed off in signoff-15.
 
-Release 3.0, the function of 2.1 in a 2:1 outline for a second chip, is
-not finished and not signed off; work on it has stopped where section
-Release 3.0 describes. Its first final database passed every sign-off
-check but the clock-pin slew; the second, with a tree built round the
-interior SRAMs, stopped at the ECO on one capacitance miss. `make signoff`
-runs 3.0 beside 1.0 to 2.1, so it fails until 3.0 closes; no clean run of
-it with five releases has been made.
+Release 2.2 is built by the files of this commit (final database SHA-1
+edec53da, section Release 2.2) and is not signed off yet: its first
+sign-off run, signoff-18, passed every check but `mutants`, whose
+configuration kept five modules that lie inside another kept module, and
+the corrected configuration's run under the release bars (signoff-19) had
+not ended at this commit. Our own checks, the stricter antenna check among
+them, passed on it.
+
+The layouts of releases 2.0 and 2.1 break the kit's antenna rule at six
+points behind SRAM inputs: twelve gates inside four SRAMs, in pairs, on
+Metal3 and Metal4, at ratios of 205 to 262 against the limit of 200.
+Sign-off's antenna check passes them, since the SRAM's abstract hides the
+macro's own metal and gates; our
+stricter antenna check (`make antenna-strict`, specification, section
+Antenna diodes at the SRAMs) reads them on the GDS (run antenna-01,
+`runs/antenna-01-sram-diodes.rst`). Release 2.2 is the fix: the same check
+marks no gate on its GDS. Releases 1.0 and 1.1 have no marker either. 2.0
+and 2.1 stay as released, so a chip that takes either of them takes those
+faults with it.
+
+`make signoff` builds and judges the five releases 1.0 to 2.2. Release 3.0,
+the function of 2.1 in a 2:1 outline for a second chip, is not finished
+and not signed off; work on it has stopped where section Release 3.0
+describes. `make signoff-3.0` runs its steps apart and fails until 3.0
+closes: its flow stops at the ECO on one capacitance miss, in func and in
+shift at the slow corner, so the GDS and every step that reads the final
+database fail (rerun of its flow in antenna-01; `make signoff-3.0` itself
+was not run).
 
 ## Targets and results
 
-Figures of release 2.1 are from signoff-16 (commit 6c804cf, SHA-1
+Figures of release 2.2 are from signoff-18 (SHA-1 edec53da, files of
+7c49deb) and from our own checks on that database in antenna-01.
+Those of 2.1 are from signoff-16 (commit 6c804cf, SHA-1
 33a099c9); those of 2.0 are from signoff-15 (commit 12755d3, SHA-1
 261186cb), those of 1.1 from signoff-12 (commit 9076aab, SHA-1 ef0d94fb)
 and those of 1.0 from signoff-10 (commit 992e05b), whose databases
@@ -52,31 +79,34 @@ signoff-13 to signoff-16 rebuilt unchanged. The hold-buffer figures of 2.0
 and 2.1 are from hold-01 (script of commit 50dcb16, `runs/hold-01-recount.rst`),
 which rebuilt all four databases from scratch at a3c755c, byte for byte,
 and counts the short-branch step's delay cells with the hold repair's; on
-that rebuild `dsync_fifo_clear` gave SIGNOFF PASS again (signoff-17). Our
-own scripts give the figures that the command does not measure.
+that rebuild `dsync_fifo_clear` gave SIGNOFF PASS again (signoff-17).
+antenna-01 rebuilt the four databases byte for byte once more at 5d6a261
+and ran the stricter antenna check on each. Our own scripts give the
+figures that the command does not measure.
 
-| target | specification | release 2.1 | release 2.0 | release 1.1 | release 1.0 | source |
-|---|---|---|---|---|---|---|
-| power on the workload, typical corner | 23.0 mW at most (2.0) | 12.96 mW | 12.94 mW | 26.6 mW | 26.5 mW | signoff |
-| own total: SRAMs per access and sign-off's cells | 23.0 mW at most (2.0) | 18.17 mW (SRAMs 10.37) | 18.15 mW (SRAMs 10.37) | 30.06 mW |  | `make power-count` |
-| slew, capacitance, fanout (slow corner) | Liberty's limits | met | met | met; worst 278.1 fF | met; worst 278.1 fF | signoff |
-| clock-pin slew, typical corner | 150 ps at most | 96.1 ps | 96.1 ps | met | met | signoff |
-| clk_core setup, slow corner, extracted, func | 8.70 ns, slack 0 or more | +0.056 ns | +0.059 ns | +0.403 ns | +0.384 ns | signoff |
-| setup, slow corner, shift | slack 0 or more | +16.585 ns | +16.588 ns | +17.054 ns | +17.039 ns | signoff |
-| hold, fast corner, func and shift | 0 or more | +0.072 ns | +0.074 ns | +0.066 ns | +0.059 ns | signoff |
-| insertion delay, clk_core and clk_line, slow, final | 2.7 ns at most | 2.482 and 1.451 ns (func), 2.520 and 2.187 ns (shift) | 2.480 and 1.449 ns (func), 2.518 and 2.187 ns (shift) | 2.355 and 1.384 ns (func), 2.392 and 2.131 ns (shift) | 2.347 and 1.381 ns (func), 2.385 and 2.138 ns (shift) | `make check-clocks-final` |
-| insertion delay after the tree, estimated | 2.7 ns at most | 2.0's tree | 2.647 ns (func), 2.688 ns (shift) | met | met | `make check-clocks-cts` |
-| arrival spread, clk_core and clk_line, slow | 0.8 ns and 0.5 ns at most | 0.326 and 0.144 ns | 0.325 and 0.144 ns | 0.341 and 0.143 ns | 0.339 and 0.141 ns | `make check-clocks-final` |
-| skew schedule, planned against measured | within 100 ps | largest -0.097 ns | largest -0.095 ns | largest +0.082 ns | largest -0.091 ns | `runs/skew_schedule.rst` |
-| hold-buffer area, fast corner | under 8% of cell area | 518 buffers (463 of the hold repair, 55 of the short-branch step), 2.06% | 518 buffers (463 and 55), 2.06% | 434 buffers, 1.69% | 434 buffers, 1.71% | `runs/hold_buffers.rst`, hold-01 |
-| static IR drop, worst rail | 3% at most | 0.067% | 0.067% | 0.064% | 0.064% | signoff |
-| starting utilization (cells over core less SRAMs) | 52% | 2.0's cells | 51.3% (4,314 um2 under the ceiling) | as 1.0 | 51.3% | `make check-floorplan` |
-| die area, 4:1 | 1,465,000 um2 at most | 2.0's outline, pins and base layers | 2,419.20 x 604.80 um, 1,463,132 um2, pins and outline of 1.1 | 1,463,132 um2 | 1,463,132 um2 | signoff |
-| calendar service, longest visit interval | 128 cycles at most | 128 | 128 | 128 | 128 | bench `workload` |
-| slips at full load, 3-bit beats | 0 slips | 0 slips, 6,504 beats | 0 slips, 6,504 beats | 0 slips, 6,504 beats | 0 slips, 6,504 beats | bench `workload` |
-| DRC, LVS, antennas, routing | clean | clean | clean | clean | clean | signoff |
-| cells | 28,000 planned | 13,909 after synthesis; no cell added | 13,898 after synthesis | 14,223 | 13,961 | signoff |
-| spare cells | about 1% of the cell area | 18 used (5 flip-flops, 13 gates), 202 left | 20 islands, 220 cells, 3,338 um2 (0.99%) |  |  | `make check-floorplan` |
+| target | specification | release 2.2 | release 2.1 | release 2.0 | release 1.1 | release 1.0 | source |
+|---|---|---|---|---|---|---|---|
+| power on the workload, typical corner | 23.0 mW at most (2.0) | 13.00 mW | 12.96 mW | 12.94 mW | 26.6 mW | 26.5 mW | signoff |
+| own total: SRAMs per access and sign-off's cells | 23.0 mW at most (2.0) | not counted yet (needs the sign-off run's power folder) | 18.17 mW (SRAMs 10.37) | 18.15 mW (SRAMs 10.37) | 30.06 mW |  | `make power-count` |
+| slew, capacitance, fanout (slow corner) | Liberty's limits | met; worst slew 0.403 ns at `nco_state` `B_MEN` against 0.5952 | met | met | met; worst 278.1 fF | met; worst 278.1 fF | signoff |
+| clock-pin slew, typical corner | 150 ps at most | 96.1 ps | 96.1 ps | 96.1 ps | met | met | signoff |
+| clk_core setup, slow corner, extracted, func | 8.70 ns, slack 0 or more | +0.040 ns | +0.056 ns | +0.059 ns | +0.403 ns | +0.384 ns | signoff |
+| setup, slow corner, shift | slack 0 or more | +16.576 ns | +16.585 ns | +16.588 ns | +17.054 ns | +17.039 ns | signoff |
+| hold, fast corner, func and shift | 0 or more | +0.073 ns | +0.072 ns | +0.074 ns | +0.066 ns | +0.059 ns | signoff |
+| insertion delay, clk_core and clk_line, slow, final | 2.7 ns at most | 2.480 and 1.451 ns (func), 2.518 and 2.190 ns (shift) | 2.482 and 1.451 ns (func), 2.520 and 2.187 ns (shift) | 2.480 and 1.449 ns (func), 2.518 and 2.187 ns (shift) | 2.355 and 1.384 ns (func), 2.392 and 2.131 ns (shift) | 2.347 and 1.381 ns (func), 2.385 and 2.138 ns (shift) | `make check-clocks-final` |
+| insertion delay after the tree, estimated | 2.7 ns at most | 2.0's tree | 2.0's tree | 2.647 ns (func), 2.688 ns (shift) | met | met | `make check-clocks-cts` |
+| arrival spread, clk_core and clk_line, slow | 0.8 ns and 0.5 ns at most | 0.322 and 0.144 ns | 0.326 and 0.144 ns | 0.325 and 0.144 ns | 0.341 and 0.143 ns | 0.339 and 0.141 ns | `make check-clocks-final` |
+| skew schedule, planned against measured | within 100 ps | largest +0.065 ns | largest -0.097 ns | largest -0.095 ns | largest +0.082 ns | largest -0.091 ns | `runs/skew_schedule.rst` |
+| hold-buffer area, fast corner | under 8% of cell area | 518 buffers (463 and 55), 2.06% | 518 buffers (463 of the hold repair, 55 of the short-branch step), 2.06% | 518 buffers (463 and 55), 2.06% | 434 buffers, 1.69% | 434 buffers, 1.71% | `runs/hold_buffers.rst`, hold-01 |
+| static IR drop, worst rail | 3% at most | 0.067% | 0.067% | 0.067% | 0.064% | 0.064% | signoff |
+| starting utilization (cells over core less SRAMs) | 52% | 2.0's cells | 2.0's cells | 51.3% (4,314 um2 under the ceiling) | as 1.0 | 51.3% | `make check-floorplan` |
+| die area, 4:1 | 1,465,000 um2 at most | 2.1's outline, pins and cell places | 2.0's outline, pins and base layers | 2,419.20 x 604.80 um, 1,463,132 um2, pins and outline of 1.1 | 1,463,132 um2 | 1,463,132 um2 | signoff |
+| calendar service, longest visit interval | 128 cycles at most | 128 | 128 | 128 | 128 | 128 | bench `workload` |
+| slips at full load, 3-bit beats | 0 slips | 0 slips, 6,504 beats | 0 slips, 6,504 beats | 0 slips, 6,504 beats | 0 slips, 6,504 beats | 0 slips, 6,504 beats | bench `workload` |
+| DRC, LVS, antennas (check_antennas), routing | clean | clean | clean | clean | clean | clean | signoff |
+| antennas at the SRAMs, stricter check on the GDS | limit 200 | no marker | 12 gates at 205 to 262 | 12 gates at 205 to 262 | no marker | no marker | `make antenna-strict`, antenna-01 |
+| cells | 28,000 planned | 2.1's netlist with one buffer added, and 610 diodes | 13,909 after synthesis; no cell added | 13,898 after synthesis | 14,223 | 13,961 | signoff |
+| spare cells | about 1% of the cell area | as 2.1 | 18 used (5 flip-flops, 13 gates), 202 left | 20 islands, 220 cells, 3,338 um2 (0.99%) |  |  | `make check-floorplan` |
 
 The design has one flat level, so there is no flat timing across a
 hierarchy to run. No intentional clock offset was built. The IR-drop
@@ -109,7 +139,32 @@ equivalent at their modules' ports under stated assumptions (`make
 prove-mutant8`, `make prove-mutant27`), and mutant 29 is caught by a check
 in the seed run written from the specification's seeding rules.
 
+Release 2.2 adds antenna diodes at the SRAMs as an ECO on 2.1's routed
+database: the ECO as a scripted stage that moves no cell of 2.1, the
+stricter antenna check with its deck written from the kit's at run time,
+and the same own checks as 2.1. The function and the RTL are 2.1's.
+
 Open and weak, kept from earlier releases or found here:
+
+- Releases 2.0 and 2.1 keep their antenna faults at six points behind SRAM inputs
+  (section Targets and results); they are fixed in 2.2 only.
+- Sign-off's antenna check does not see the faults that the stricter
+  check finds, so only our own check (`make antenna-strict`) holds 2.2 to
+  them. It is a step of `make signoff` and of `make diodes-own`.
+- An SRAM input that a tie cell drives gets no diode: the flow gives each
+  such pin a tie cell of its own, whose output diffusion is joined from
+  Metal1 up, and the stricter check marks none of those 1,399 pins. A
+  later flow that shares one tie cell among several pins would need a
+  diode there.
+- The ECO asks for each diode in the first row beyond the SRAM's keep-out;
+  on the 2.1 database every diode lands within 16.1 um, but the diode step
+  on 1.0's floorplan (a trial, not a release) put five more than 80 um
+  away, by `es_bank2`'s pins, where the legalizer found no free site
+  nearer, and its reach check of 40 um would stop it there.
+- The 2.2 ECO moves the clock arrival at `nco_freq` and `nco_state` by 59
+  and 78 ps at the slow corner (from -0.097 to -0.038 and -0.019 ns
+  against the core mean), since their clock net gains four diodes and is
+  routed again. The skew schedule stays within its 100 ps.
 
 - Release 2.1 changes the masks of Via3, Metal4, Via4 and Metal5 as well as
   those of Metal1 to Metal3, against the aim of Metal1 to Metal3 only, in
@@ -174,6 +229,45 @@ Open and weak, kept from earlier releases or found here:
   take 2.0's settings; the power variant follows the 1.1 database by its
   hash instead, so the chain never does this.
 
+## Release 2.2
+
+Release 2.2 is not signed off yet (see the top of this file). It keeps
+2.1's function, RTL, ports, pins, outline and cell places, and adds an
+antenna diode (`sg13g2_antennanp`) beside each SRAM input that logic
+drives and beside each gate that an SRAM output drives (specification, section Antenna diodes at the SRAMs). The ECO
+(`flow/diodes/eco.tcl`, `mk/diodes.mk`) reads 2.1's final database, takes
+the fill out, places the 610 diodes with every other cell locked, puts a
+buffer beside `es_bank0` for the two SRAM inputs that the diodes brought
+near their slew limit, routes the 524 nets that changed again from scratch
+(and the nine clock nets under the trunk rule from their guides), runs the
+flow's antenna repair on the new wires and fills the rows. The ECO stage
+of `mk/eco.mk` then times the result at sign-off's parasitics in both
+modes and at both corners; it found no miss, so the database passed on
+unchanged to the stock final-report and GDS stages
+(`runs/antenna-01-sram-diodes.rst`, attempt 3; attempt 1, with the diodes
+alone, failed sign-off on that slew). `signoff/dsync_diodes.toml` holds the
+layout to 2.1's final database (ports, pins, pin order, outline and
+placement, with the top metals and their vias held), with no cell of 2.1
+removed, resized or moved, and 2.1's netlist as `files.synth`.
+
+| figure | value |
+|---|---|
+| diodes: SRAM inputs driven by logic, gates on SRAM outputs | 610: 415 and 195 |
+| buffers beside an SRAM for the slew | 1 (`es_bank0`'s `B_MEN` and `B_REN`, 0.557 ns on placement estimates) |
+| SRAM inputs driven by a tie cell of their own, without a diode | 1,399 |
+| distance of each diode from the place asked | 3.3 um on average, 16.1 um at most |
+| cells added, removed, resized, moved (sign-off) | 1 (the buffer; sign-off does not count the diodes as cells), 0, 0, 0 |
+| nets routed again (the ECO's list; sign-off's count) | 533; 1,121 |
+| detailed route | 2,499 violations after the first pass, none after the fifth, 6.5 minutes at 8 threads |
+| stricter antenna check, 2.1 and 2.2 | 12 gates marked (205 to 262), none |
+| setup, func, slow, 2.1 and 2.2 | +0.056 and +0.040 ns |
+| hold, fast, 2.1 and 2.2 | +0.072 and +0.073 ns |
+| power on the workload, 2.1 and 2.2 | 12.96 and 13.00 mW |
+
+`make diodes` on a fresh clone of 7c49deb, with only 2.1's final database
+and the patched sources copied into its `build/`, wrote the same final
+database (SHA-1 edec53da) as the working build (antenna-01).
+
 ## Release 3.0, not finished
 
 Release 3.0 places the RTL of 2.1 (the patches of 1.1, 2.0 and 2.1 on a
@@ -210,12 +304,14 @@ off the routed nets so that a later ECO reads the clock nets back as
 routed, sizing recovery as a stage at the aim that keeps its result only
 if the aim holds after its reroute (D2; on both routed databases it did
 not, so the ECO's database passed on), CI on the derivative (D3), the
-integration notes, and `make signoff` wired to run 3.0 beside 1.0 to 2.1
+integration notes, and `make signoff-3.0`, which runs every step of 3.0
 (not run yet).
 
 Open, in the order of the next steps (`runs/route-03-outline-2to1.rst`):
 
-- Run 4 stops at the ECO: one capacitance miss (0.32 against 0.30 pF at
+- Run 4 stops at the ECO, and so did the rerun of 3.0's flow from scratch
+  in antenna-01 (2 misses: func and shift at the slow corner): one
+  capacitance miss (0.32 against 0.30 pF at
   the slow corner with the ECO's 12%) at `u_out_calendar.beat_offset[1]`,
   which the ECO buffers but its reroute brings back, with a repair margin
   of 2% and of 20% alike. The register sits in the V1 band and its loads
@@ -236,21 +332,28 @@ Open, in the order of the next steps (`runs/route-03-outline-2to1.rst`):
   so they have no core leaf.
 - The setup aim of +0.384 ns: run 3 had +0.808 ns, run 4 +0.208 ns.
 - CI is over its 20-minute aim: 21.8 and 23.9 minutes beside flow runs
-  (ci-12, ci-13), 31.4 minutes beside a whole sign-off run (ci-14).
-- No clean `make signoff` of five releases has run, and no rows of
-  `dsync_2to1` are in `runs/signoff.csv`. Files that 1.0 to 2.1 read
+  (ci-12, ci-13), 31.4 and 32.5 minutes beside sign-off runs (ci-14,
+  ci-15).
+- No rows of `dsync_2to1` are in `runs/signoff.csv`. Files that 1.0 to 2.1 read
   changed in this work: the roots script of 1.0's tree is now split into
   `flow/clock_roots.tcl` and two shared files (with them inlined it is the
   same text as before, which was compared; the end file gained a line
   that only 3.0 uses), and the views' pin check, the floorplan check and
   `mk/power.mk` were changed. The floorplan check was run on 1.0, 2.0 and
   2.1 and prints as before, and hold-01 rebuilt 1.0 to 2.1 from scratch
-  at a3c755c byte for byte; their views, sign-off and our own checks other
-  than the hold-buffer table were not run again on that rebuild.
+  at a3c755c byte for byte, as antenna-01 did at 5d6a261; their views,
+  sign-off and our own checks were not run again on those rebuilds, but
+  for the hold-buffer table, 2.1's sign-off (signoff-17) and 2.1's views
+  and own checks (antenna-01).
 - `flow/outline_2to1/macros.tcl` and `pins.tcl` repeat some setup of the
   1.0 scripts (the SRAM role lookup and the port procedures), and the
   miters of 2.1's mutants 13 and 28 repeat the port lists of the miters of
   2.0's mutants 27 and 8, which `duplicates` lists.
+- `flow/diodes/eco.tcl` repeats the clock-trunk reroute of
+  `flow/fifo_clear/eco.tcl` and `flow/outline_2to1/eco_noedit.tcl`, and the
+  constraint preamble of `flow/functional_eco.tcl` (`duplicates`); the
+  released scripts are inputs of 1.1's and 2.1's stages, so they were not
+  changed to share it.
 
 ## Release 2.1
 
@@ -485,8 +588,12 @@ command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts
 | `make fifo-clear-bench`, `make fifo-clear-own` | the bench of 2.1 on its patched copy through `signoff`; the views and our own checks of 2.1 |
 | `make fifo-clear-masks`, `make fifo-clear-image` | the masks of 2.1 against 2.0 by XOR, with the top metals held; the layout picture with the used spares marked |
 | `make prove-mutant8`, `make prove-mutant27` | the proofs that mutants 8 and 27 of 2.0 cannot be told apart at their modules' ports |
-| `make views` | GDS, LEF, Liberty of both modes, netlist, SPEF and SDC of 2.1 under `build/views` |
-| `make signoff` | the five releases from scratch: flow, ECOs, views, our own checks and each sign-off configuration, with 3.0 beside 1.0 to 2.1 |
+| `make diodes` | release 2.2: the ECO that adds the SRAMs' antenna diodes on the 2.1 database, to GDS, in the variant `diodes` (needs 2.1's database and its synthesis, `make fifo-clear fifo-clear-synth`) |
+| `make diodes-own`, `make diodes-image` | the views and our own checks of 2.2, the stricter antenna check among them; the layout picture with the diodes marked |
+| `make antenna-strict` | the stricter antenna check on the GDS of the variant, or on `ANTENNA_GDS` with the DEF beside it; its table goes to `runs/antenna_markers.txt` unless `RUN_TABLES` says otherwise |
+| `make views` | GDS, LEF, Liberty of both modes, netlist, SPEF and SDC of 2.2 under `build/views` |
+| `make signoff` | releases 1.0 to 2.2 from scratch: flow, ECOs, views, our own checks and each sign-off configuration |
+| `make signoff-3.0` | release 3.0 alone, every step; it fails until 3.0 closes |
 | `make bench` | the bench of 1.0 on the RTL through `signoff` |
 | `make prove-mutant92` | the proof that mutant 92 cannot be told apart at the loop filter's ports |
 | `make place`, `make check-floorplan` | the 1.0 flow through global placement, and the floorplan and scan targets on it (no longer in CI) |
