@@ -5,7 +5,7 @@ The stricter antenna check (``make antenna-strict``; specification, section
 Antenna diodes at the SRAMs) was run on the GDS of every release, the ECO
 of release 2.2 was run on 2.1's final database, and 2.2 was judged by our
 own checks and by sign-off. All of it ran from the working files that
-became 7c49deb and the commit after it, on one machine, with ``build/`` linked to an empty folder
+became 7c49deb and 37844d0, on one machine, with ``build/`` linked to an empty folder
 at the start.
 
 The releases rebuilt
@@ -213,8 +213,50 @@ slew 0.403 ns (``nco_state`` ``B_MEN``); clock-pin slew 96.1 ps; IR drop
 diodes are not counted as cells), none removed, resized or moved; 1,121
 nets rerouted.
 
-The run under the release bars with the corrected configuration,
-signoff-19, had not ended when this record was written.
+Sign-off, signoff-19: ``signoff run signoff/dsync_diodes.toml --release``
+with the corrected configuration (commit 37844d0), on the same database:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  placement    3 of 3 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  frozen       9 of 9 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      12 of 12 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  lvs          13 of 13 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  sdc          22 of 22 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  power        4 of 4 items passed
+   PASS  macros       19 of 19 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      14 of 14 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       36 of 36 items passed
+   SIGNOFF PASS dsync_diodes: 31 passed; not applicable: rebuilt, levels, faults
+
+The figures are those of signoff-18, which the record check held them to.
+``make power-count`` on this run's report: SRAMs 10.372 mW counted, own
+total 18.209 mW against the goal of 23.0 mW (``sram_power: PASS``).
 
 .. image:: antenna-01.png
 

@@ -69,3 +69,4 @@ ci-14,7616441,global placement,,,,,,,,".ci/run on a fresh clone with an empty HO
 antenna-01,7c49deb,final,0.040,0.000,0.073,0,0,417835,,"release 2.2 ECO on the rebuilt 2.1 database (33a099c9): 610 antenna diodes beside SRAM inputs driven by logic and gates on SRAM outputs, one buffer for es_bank0's read enables; attempt 1 (diodes alone, c1d37815) failed sign-off's slew at es_bank0 B_MEN/B_REN (0.602 against 0.5952 ns), attempt 2 (generic repair) not kept, attempt 3 edec53da, built again byte for byte on a fresh clone; stricter antenna check: 1.0, 1.1, 2.2 none, 2.0 and 2.1 12 gates at 205 to 262"
 signoff-18,7c49deb,final,0.040,0.000,0.073,0,0,417835,,"signoff run dsync_diodes --record on edec53da: every check passed but mutants (five kept modules inside the kept in_port, configuration corrected after); 13.00 mW; rows written to runs/signoff.csv"
 ci-15,7c49deb,global placement,,,,,,,,".ci/run on a fresh clone with an empty HOME: 9 passed, 0 failed in 32.5 minutes, at the lowest priority beside sign-off and flow runs"
+signoff-19,37844d0,final,0.040,0.000,0.073,0,0,417835,,"signoff run dsync_diodes --release on edec53da with the corrected mutant configuration: SIGNOFF PASS, 31 passed, record held to signoff-18; 13.00 mW, own total 18.21 mW (SRAMs 10.37)"

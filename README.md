@@ -38,13 +38,13 @@ checks passing. Release 2.1 changes the masks of Metal1 to Metal5 and their
 vias, not only those of Metal1 to Metal3 as planned (section Release 2.1).
 Release 2.0 is commit 12755d3, signed off in signoff-15.
 
-Release 2.2 is built by the files of this commit (final database SHA-1
-edec53da, section Release 2.2) and is not signed off yet: its first
-sign-off run, signoff-18, passed every check but `mutants`, whose
-configuration kept five modules that lie inside another kept module, and
-the corrected configuration's run under the release bars (signoff-19) had
-not ended at this commit. Our own checks, the stricter antenna check among
-them, passed on it.
+Release 2.2 is signed off. It is commit 37844d0, whose files build its
+final database (SHA-1 edec53da) from 2.1's by the ECO of section Release
+2.2 and judge it: `signoff run signoff/dsync_diodes.toml --release`
+(signoff-19) gave SIGNOFF PASS, 31 passed, and every own check of 2.2
+passed on that database, the stricter antenna check and the power count
+among them (antenna-01). A fresh clone rebuilt the same database byte for
+byte.
 
 The layouts of releases 2.0 and 2.1 break the kit's antenna rule at six
 points behind SRAM inputs: twelve gates inside four SRAMs, in pairs, on
@@ -69,8 +69,8 @@ was not run).
 
 ## Targets and results
 
-Figures of release 2.2 are from signoff-18 (SHA-1 edec53da, files of
-7c49deb) and from our own checks on that database in antenna-01.
+Figures of release 2.2 are from signoff-19 (commit 37844d0, SHA-1
+edec53da) and from our own checks on that database in antenna-01.
 Those of 2.1 are from signoff-16 (commit 6c804cf, SHA-1
 33a099c9); those of 2.0 are from signoff-15 (commit 12755d3, SHA-1
 261186cb), those of 1.1 from signoff-12 (commit 9076aab, SHA-1 ef0d94fb)
@@ -87,7 +87,7 @@ figures that the command does not measure.
 | target | specification | release 2.2 | release 2.1 | release 2.0 | release 1.1 | release 1.0 | source |
 |---|---|---|---|---|---|---|---|
 | power on the workload, typical corner | 23.0 mW at most (2.0) | 13.00 mW | 12.96 mW | 12.94 mW | 26.6 mW | 26.5 mW | signoff |
-| own total: SRAMs per access and sign-off's cells | 23.0 mW at most (2.0) | not counted yet (needs the sign-off run's power folder) | 18.17 mW (SRAMs 10.37) | 18.15 mW (SRAMs 10.37) | 30.06 mW |  | `make power-count` |
+| own total: SRAMs per access and sign-off's cells | 23.0 mW at most (2.0) | 18.21 mW (SRAMs 10.37) | 18.17 mW (SRAMs 10.37) | 18.15 mW (SRAMs 10.37) | 30.06 mW |  | `make power-count` |
 | slew, capacitance, fanout (slow corner) | Liberty's limits | met; worst slew 0.403 ns at `nco_state` `B_MEN` against 0.5952 | met | met | met; worst 278.1 fF | met; worst 278.1 fF | signoff |
 | clock-pin slew, typical corner | 150 ps at most | 96.1 ps | 96.1 ps | 96.1 ps | met | met | signoff |
 | clk_core setup, slow corner, extracted, func | 8.70 ns, slack 0 or more | +0.040 ns | +0.056 ns | +0.059 ns | +0.403 ns | +0.384 ns | signoff |
@@ -146,6 +146,11 @@ and the same own checks as 2.1. The function and the RTL are 2.1's.
 
 Open and weak, kept from earlier releases or found here:
 
+- No clean `make signoff` of 1.0 to 2.2 has run. In antenna-01 its parts
+  ran one by one: 1.0 to 2.1 rebuilt byte for byte, 2.1's views and own
+  checks, and 2.2's flow, views, own checks and sign-off; the sign-off
+  runs and own checks of 1.0, 1.1 and 2.0, and 2.1's sign-off, were not
+  run again on that rebuild (signoff-17 judged the same 2.1 database).
 - Releases 2.0 and 2.1 keep their antenna faults at six points behind SRAM inputs
   (section Targets and results); they are fixed in 2.2 only.
 - Sign-off's antenna check does not see the faults that the stricter
@@ -231,7 +236,7 @@ Open and weak, kept from earlier releases or found here:
 
 ## Release 2.2
 
-Release 2.2 is not signed off yet (see the top of this file). It keeps
+Release 2.2 is commit 37844d0, signed off in signoff-19. It keeps
 2.1's function, RTL, ports, pins, outline and cell places, and adds an
 antenna diode (`sg13g2_antennanp`) beside each SRAM input that logic
 drives and beside each gate that an SRAM output drives (specification, section Antenna diodes at the SRAMs). The ECO
