@@ -170,7 +170,10 @@ The configuration table holds 14 bits per slot (type 2,
 a DS3 write opens the gates of all 28 slots of the DS3 in one cycle. A set
 type to T1, E1 or DS3 pulses ``seed_set`` to the calendar at the table write
 and raises ``seed_request`` to the loop filter, and the decoder takes no
-further configuration byte until ``seed_ack``. The fill monitor refuses a
+further configuration byte while ``seed_request`` is high. ``seed_request``
+falls at the edge that samples ``seed_ack``, so the next configuration byte
+is taken at the second edge after the ``loop_ram`` write at the earliest.
+The fill monitor refuses a
 status request while an earlier one is still waiting for its visit
 (``status_busy``).
 
